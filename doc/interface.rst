@@ -1,0 +1,647 @@
+Merlon-PPE interface
+====================
+
+Merlon-PPE is one packet-processing tile of a router network processor. It takes
+packet headers in on an AXI4-Stream slave port, runs a program on each header in
+one of its engines, sends lookup requests to the chip's lookup engine while it
+does so, and hands the rewritten headers out on an AXI4-Stream master port in
+the order in which they arrived. Software loads the program and the tables over
+an AXI4-Lite slave port. This document gives what is seen at the ports and
+registers, fully enough to verify the tile from it. The plan of the
+implementation is in the Merlon-PPE plan.
+
+The top module is ``ppe_tile``. Its one parameter is ``ENGINES``, the number of
+engines (1 to 3). The value used is given in the plan, section Engine count.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``clk``
+     - in
+     - core clock, 850 MHz (1.176 ns)
+   * - ``lite_clk``
+     - in
+     - AXI4-Lite clock, 425 MHz, divided by two from ``clk`` on the chip.
+       Its rising edges coincide with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to the tile
+   * - ``lite_rst_n``
+     - in
+     - AXI4-Lite reset, active low, asynchronous to the tile
+
+Each reset is synchronized in its own domain by two flip-flops, so it takes
+effect two clock cycles of its domain after the pin falls and ends two cycles
+after the pin rises. A reset pulse must last at least four cycles of its domain.
+The two resets are independent. Either may be asserted alone, at any time, and
+the results of each are given in the section Resets.
+
+Header ports
+------------
+
+Both header ports are AXI4-Stream with 256-bit data. A header is the first 64
+bytes of a packet and travels as exactly two beats, ``tlast`` high on the second.
+The descriptor (64 bits) travels in ``tuser`` of the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``hdr_in_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``hdr_in_tready``
+     - out
+     - 1
+     - beat accepted when both are high
+   * - ``hdr_in_tdata``
+     - in
+     - 256
+     - header bytes, byte ``k`` of the beat in bits ``8k+7:8k``
+   * - ``hdr_in_tuser``
+     - in
+     - 64
+     - descriptor, read on the first beat only
+   * - ``hdr_in_tlast``
+     - in
+     - 1
+     - high on the second beat
+   * - ``hdr_out_tvalid``
+     - out
+     - 1
+     - beat valid
+   * - ``hdr_out_tready``
+     - in
+     - 1
+     - beat taken when both are high
+   * - ``hdr_out_tdata``
+     - out
+     - 256
+     - header bytes, same order as the input
+   * - ``hdr_out_tuser``
+     - out
+     - 64
+     - descriptor on the first beat, zero on the second
+   * - ``hdr_out_tlast``
+     - out
+     - 1
+     - high on the second beat
+
+The header window of a packet is the 512-bit value {second beat, first beat}.
+Window bit ``8k`` is therefore bit 0 of header byte ``k``. Network fields are
+big-endian, so a 16-bit field at bytes 12 and 13 appears in window bits 111:96
+with byte 12 in bits 103:96.
+
+Descriptor bits 3:0 are the dispatch class, which selects the program start
+address. The tile reads no other descriptor bit. A program may rewrite the
+descriptor, and ``hdr_out_tuser`` carries the descriptor as the program left it.
+
+Once ``hdr_out_tvalid`` is high it stays high, with data, user and last
+unchanged, until the beat is taken, except when a core reset begins. The second
+beat of a header is offered in the cycle after its first beat is taken at the
+earliest. Headers leave in arrival order, whatever the engine or thread that
+processed them.
+
+Framing
+~~~~~~~
+
+Both streams frame by ``tlast``. Expecting a first beat, the ingress drops a beat
+with ``tlast`` high and counts it in ``CNT_FRAME_DROP``. Expecting a second
+beat, it takes the next beat as the second beat whatever its ``tlast``.
+
+Lookup ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``lkup_req_valid``
+     - out
+     - 1
+     - request valid
+   * - ``lkup_req_ready``
+     - in
+     - 1
+     - request taken when both are high
+   * - ``lkup_req_data``
+     - out
+     - 160
+     - tag in bits 159:152, key in bits 151:0
+   * - ``lkup_rsp_valid``
+     - in
+     - 1
+     - response valid, one per cycle at most, never held back
+   * - ``lkup_rsp_data``
+     - in
+     - 128
+     - the result
+   * - ``lkup_rsp_tag``
+     - in
+     - 8
+     - the tag of the request answered
+
+A request, once valid, stays valid with the same data until it is taken, except
+when a core reset begins. The tag names the engine in bits 7:6, the thread in
+bits 5:2 and the result slot in bits 1:0 (slot 0 or 1). The key is made by the
+program, as described under the branch slot.
+
+Every response is taken in the cycle in which it is valid. A response whose tag
+names an engine, thread and slot with a request outstanding is delivered to that
+thread's result slot, and the request is no longer outstanding. Any other
+response is dropped and counted in ``CNT_RSP_DROP``: one whose tag names no
+existing engine, a slot other than 0 or 1, or a slot with no request
+outstanding, and every response during the quiet period. The lookup engine may
+answer requests in any order and with any latency of at least one cycle after
+the request is taken, up to the maximum lookup latency of the integration
+(512 cycles, the parameter ``QUIET_CYCLES`` of ``ppe_tile``).
+
+AXI4-Lite port
+--------------
+
+The slave runs on ``lite_clk``. Addresses are byte addresses of 16 bits, data is
+32 bits, and there is no PROT. Every access is a whole 32-bit word; ``wstrb`` is
+ignored and the two low address bits are ignored. The response is always OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+   * - ``s_axil_awaddr``
+     - in
+     - 16
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+   * - ``s_axil_wdata``
+     - in
+     - 32
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+   * - ``s_axil_bresp``
+     - out
+     - 2
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+   * - ``s_axil_araddr``
+     - in
+     - 16
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+   * - ``s_axil_rdata``
+     - out
+     - 32
+   * - ``s_axil_rresp``
+     - out
+     - 2
+
+The slave handles one access at a time. A write takes its address and data in
+either order or together, and a read waits while a write is in progress, so
+accesses complete in the order in which their address was accepted, a write
+before a read whose addresses are accepted in the same cycle. Each access is
+passed to the core domain and completes there before its response is given. An
+access takes about eight ``lite_clk`` cycles, more for the code window while
+engines fetch from the same bank.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, takes both synchronized resets from their pins
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. The chains and their
+order are given in the plan, section Scan.
+
+Registers
+---------
+
+Register addresses are byte offsets. Reset values are those after a core reset;
+a register marked "none" holds its value through a core reset and is unknown
+after power-up until written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``: the ingress accepts headers only while it is 1. Other bits
+       read 0
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - see text
+     - bits 1:0 ``ENGINES``; bits 14:8 headers in the tile (accepted and not
+       yet sent, 0 to 64); bit 16 ``QUIET``, the quiet period is running
+   * - 0x0008
+     - ``FEATURES``
+     - RO
+     - 0
+     - bit 0 ``HASH``: 1 in the flow-hash revision, 0 in the base revision
+   * - 0x0010
+     - ``CNT_HDR_IN``
+     - RW
+     - 0
+     - headers accepted (counted at their second beat)
+   * - 0x0014
+     - ``CNT_HDR_OUT``
+     - RW
+     - 0
+     - headers sent (counted at their second beat)
+   * - 0x0018
+     - ``CNT_FRAME_DROP``
+     - RW
+     - 0
+     - beats dropped by the framing rule
+   * - 0x001C
+     - ``CNT_LKUP_REQ``
+     - RW
+     - 0
+     - lookup requests taken at ``lkup_req``
+   * - 0x0020
+     - ``CNT_LKUP_RSP``
+     - RW
+     - 0
+     - lookup responses delivered to a thread
+   * - 0x0024
+     - ``CNT_RSP_DROP``
+     - RW
+     - 0
+     - lookup responses dropped
+   * - 0x0040
+     - ``HASH_SEED``
+     - RW
+     - 0xFFFFFFFF
+     - seed of the hash operation in the flow-hash revision. In the base
+       revision it reads 0 and writes are ignored
+   * - 0x0100 + 4k
+     - ``DISPATCH[k]``
+     - RW
+     - none
+     - k = 0 to 15: bits 9:0, the start address of dispatch class k. Other bits
+       read 0
+   * - 0x0200 + 4k
+     - ``CONST[k]``
+     - RW
+     - none
+     - k = 0 to 15: constant k, an operand source of the compare/ALU slots
+   * - 0x4000 + 16b + 4w
+     - ``CODE[b][w]``
+     - RW
+     - none
+     - bundle b (0 to 1023), word w (bits 32w+31:32w of the bundle)
+
+Every other offset reads 0 and ignores writes. The counters are 32 bits and
+wrap. A write to a counter sets it to the written value.
+
+Code window
+~~~~~~~~~~~
+
+The instruction store has no write mask, so whole bundles are written. A write
+to word 0, 1 or 2 of any bundle only stages that word. A write to word 3 of
+bundle b writes bundle b as {the written word, staged word 2, staged word 1,
+staged word 0}. The staged words are not cleared, so software writes words 0 to
+3 of each bundle in turn. A read of ``CODE[b][w]`` reads bundle b from the
+instruction store and returns word w. The code can be written while the engines
+run. An engine that fetches bundle b sees either the whole old bundle or the
+whole new one.
+
+Resources shared by two requests
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - code write or read against engine fetch on one instruction bank
+     - fetch first, engines in round-robin order; the code access waits for a
+       cycle in which no engine fetches from that bank
+   * - two engines fetching from one bank
+     - one is served and the other waits a cycle, round robin
+   * - lookup response against a background load or a descriptor write at the
+       lookup-result memory
+     - the response is written in the cycle it arrives; the other waits. A
+       thread is dispatched only after every response it waits for is written,
+       so it never reads a result older than its last response
+   * - ingress write against background load at the window memory
+     - order free; neither is lost. A window is loaded only after both its beats
+       are written
+   * - AXI4-Lite write to a counter against an event that increments it
+     - the write wins and the increment of that cycle is lost
+   * - AXI4-Lite write and read of one register
+     - in the order in which their addresses were accepted, as above
+   * - two slots of one bundle writing one register or one flag
+     - the higher slot wins: compare/ALU slot 1, then slot 0, then extract slot
+       1, then slot 0
+   * - two engines finishing headers in one cycle
+     - order free; headers still leave in arrival order
+   * - code write to a bundle and an AXI4-Lite read of it
+     - in the order in which their addresses were accepted
+
+Engines and threads
+-------------------
+
+Each engine runs 16 threads, and each thread processes one packet at a time and
+holds the next one. A header accepted at the ingress goes to any thread of any
+engine that has room; which one is free and is not visible outside, because the
+headers leave in arrival order. At most 64 headers are in the tile at once.
+
+A thread starts a packet at ``DISPATCH[d]``, where d is the descriptor's dispatch
+class, with its 16 flags clear and its 32 registers zero. It runs bundles in
+order until a bundle parks it (``LKWAIT``, ``WAIT``) or ends the packet
+(``DONE``). After ``DONE`` the thread starts its next packet, if it holds one.
+
+Every bundle sees the state as left by every earlier bundle of its thread:
+registers, flags, window and descriptor. Within a bundle all slots read the state
+from before the bundle, except the branch slot, which sees the flags as this
+bundle's compares set them. The engine enforces this by stalls where its
+pipeline would otherwise read an old value, so timing never changes a result.
+
+The result slots are the exception. A thread reads the result slot values that
+were written before its last dispatch. A thread is dispatched after a park only
+when every lookup it issued has been answered, so after ``LKWAIT`` or ``WAIT``
+it reads every result of its own lookups. A slot never written in this packet
+reads an unknown value.
+
+Instruction bundle
+------------------
+
+A bundle is 128 bits and has six slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - slot
+     - fields (high to low)
+   * - 127:87
+     - branch
+     - ``op`` 3, ``flag_hi`` 4, ``flag_lo`` 4, ``target1`` 10, ``target2`` 10, ``target3`` 10
+   * - 86:72
+     - rewrite
+     - ``mask`` 4, ``word`` 5, ``src`` 6
+   * - 71:51
+     - compare/ALU 1
+     - ``op`` 4, ``dst`` 5, ``a`` 6, ``b`` 6
+   * - 50:30
+     - compare/ALU 0
+     - ``op`` 4, ``dst`` 5, ``a`` 6, ``b`` 6
+   * - 29:15
+     - extract 1
+     - ``en`` 1, ``dst`` 5, ``offset`` 9
+   * - 14:0
+     - extract 0
+     - ``en`` 1, ``dst`` 5, ``offset`` 9
+
+An all-zero bundle does nothing and goes on to the next bundle.
+
+Operand sources
+~~~~~~~~~~~~~~~
+
+The fields ``a``, ``b`` and ``src`` name a 32-bit source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - source
+   * - 0 to 31
+     - register r0 to r31
+   * - 32 to 47
+     - ``CONST[0]`` to ``CONST[15]``
+   * - 48, 49
+     - descriptor bits 31:0, 63:32
+   * - 50 to 53
+     - result slot 0, bits 31:0, 63:32, 95:64, 127:96
+   * - 54 to 57
+     - result slot 1, bits 31:0, 63:32, 95:64, 127:96
+   * - 58
+     - thread identity: engine in bits 5:4, thread in bits 3:0, other bits 0
+   * - 59 to 63
+     - zero
+
+Extract slots
+~~~~~~~~~~~~~
+
+With ``en`` set, register ``dst`` gets window bits ``offset+31:offset``. Bits above
+511 read as zero.
+
+Compare/ALU slots
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - result
+   * - 0
+     - ``NOP``
+     - none
+   * - 1
+     - ``ADD``
+     - r[dst] = a + b, modulo 2^32
+   * - 2
+     - ``SUB``
+     - r[dst] = a - b, modulo 2^32
+   * - 3
+     - ``AND``
+     - r[dst] = a & b
+   * - 4
+     - ``OR``
+     - r[dst] = a | b
+   * - 5
+     - ``XOR``
+     - r[dst] = a ^ b
+   * - 6
+     - ``SHL``
+     - r[dst] = a << b[4:0]
+   * - 7
+     - ``SHR``
+     - r[dst] = a >> b[4:0], zeros shifted in
+   * - 8
+     - ``CEQ``
+     - flag[dst[3:0]] = (a == b)
+   * - 9
+     - ``CNE``
+     - flag[dst[3:0]] = (a != b)
+   * - 10
+     - ``CLT``
+     - flag[dst[3:0]] = (a < b), unsigned
+   * - 11
+     - ``CGE``
+     - flag[dst[3:0]] = (a >= b), unsigned
+   * - 12
+     - ``CTST``
+     - flag[dst[3:0]] = ((a & b) != 0)
+   * - 13, 14
+     - reserved
+     - none
+   * - 15
+     - ``HASH``
+     - none in the base revision; see Flow-hash revision
+
+Rewrite slot
+~~~~~~~~~~~~
+
+With ``mask`` not zero, the bytes of source ``src`` selected by ``mask`` (bit j for
+bits 8j+7:8j) are written into 32-bit word ``word`` of the window (``word`` 0 to 15,
+window bits 32w+31:32w) or of the descriptor (``word`` 16 for bits 31:0, 17 for
+bits 63:32). Words 18 to 31 are not written.
+
+Branch slot
+~~~~~~~~~~~
+
+Target 0 is the next bundle, at the bundle address plus one, modulo 1024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - action
+   * - 0
+     - ``NEXT``
+     - target 0
+   * - 1
+     - ``SEL``
+     - target {flag[flag_hi], flag[flag_lo]}: 0 goes to target 0, 1 to
+       ``target1``, 2 to ``target2``, 3 to ``target3``
+   * - 2
+     - ``JUMP``
+     - ``target1``
+   * - 3
+     - ``LKUP``
+     - issues a lookup to result slot ``target1[0]`` and goes on at target 0
+   * - 4
+     - ``LKWAIT``
+     - issues a lookup to result slot ``target1[0]`` and parks the thread until
+       every lookup it issued is answered; it then goes on at target 0
+   * - 5
+     - ``WAIT``
+     - parks the thread until every lookup it issued is answered, then goes on
+       at target 0. With none outstanding the thread parks and is dispatched
+       again
+   * - 6
+     - ``DONE``
+     - ends the packet. The window and descriptor, with this bundle's rewrite,
+       go to the egress
+   * - 7
+     - reserved
+     - as ``NEXT``
+
+The key of a lookup is {r28[23:0], r27, r26, r25, r24}, as read by the bundle.
+A program must not issue a lookup to a slot whose earlier lookup is still
+outstanding; the result of doing so is not defined.
+
+Performance
+-----------
+
+An engine issues one bundle a cycle. Target 0 costs nothing, and a branch to
+targets 1 to 3 costs three cycles. A park or ``DONE`` costs two cycles when the
+next thread is already loaded. A bundle that reads a register written by the
+bundle just before it in the same thread costs one cycle. Two engines fetching
+from one instruction bank in one cycle cost one of them a cycle.
+
+Resets
+------
+
+A core reset (``rst_n``) alone:
+
+* empties the engines, the ingress, the egress and the lookup queues, and
+  forgets every outstanding lookup;
+* holds ``hdr_in_tready``, ``hdr_out_tvalid`` and ``lkup_req_valid`` low from the
+  cycle it takes effect until it ends;
+* sets ``CTRL``, the counters and ``HASH_SEED`` to their reset values, and keeps
+  ``DISPATCH``, ``CONST`` and the instruction store;
+* holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An
+  access already accepted completes after the reset ends, on the registers as
+  the reset left them;
+* starts the quiet period when it ends.
+
+The quiet period lasts ``QUIET_CYCLES`` core cycles (512) after a core reset
+ends. During it ``lkup_req_valid`` stays low and every response is dropped and
+counted, because the lookup engine is not reset with the tile and may still
+answer requests from before the reset. Headers are accepted and processed, and
+their lookups wait in the queues.
+
+A header cut by a core reset between its beats: at the ingress, the second beat
+arrives when a first beat is expected; with ``tlast`` high it is dropped and
+counted. At the egress, the tile raises ``hdr_out_tvalid`` only when both beats of
+a header are staged, so a reset can leave the receiver a first beat with no
+second beat, and the next beat it gets is the first beat of a new header.
+
+An AXI4-Lite reset (``lite_rst_n``) alone:
+
+* ends the current access without a response and holds every ready and valid
+  output of the port low until it ends;
+* leaves every register and the engines untouched. An access already passed to
+  the core domain is completed there (a write is done) and its response is
+  discarded;
+* the port accepts a new access only after the core domain has finished such an
+  access, which can take a few cycles after the reset ends.
+
+The first access after either reset is accepted when the port is ready, with no
+further wait required of the master.
+
+Flow-hash revision
+------------------
+
+The flow-hash revision adds ``HASH`` (compare/ALU op 15 in slot 0) and makes
+``HASH_SEED`` writable. ``HASH`` computes the CRC-32 (polynomial 0x04C11DB7, bits
+taken most significant first, no reflection and no final inversion) of the
+128-bit message {slot 0 ``a``, slot 0 ``b``, slot 1 ``a``, slot 1 ``b``}, starting from
+``HASH_SEED``, and writes it to r[slot 0 ``dst``]. It sets no flag. Slot 1 does
+nothing in a bundle whose slot 0 is ``HASH``. ``FEATURES.HASH`` reads 1.
