@@ -351,8 +351,8 @@ Code window
 The instruction store has no write mask, so whole bundles are written. A write
 to word 0, 1 or 2 of any bundle only stages that word. A write to word 3 of
 bundle b writes bundle b as {the written word, staged word 2, staged word 1,
-staged word 0}. The staged words are not cleared, so software writes words 0 to
-3 of each bundle in turn. A read of ``CODE[b][w]`` reads bundle b from the
+staged word 0}. The staged words are not cleared by the write nor by a core
+reset, so software writes words 0 to 3 of each bundle in turn. A read of ``CODE[b][w]`` reads bundle b from the
 instruction store and returns word w. The code can be written while the engines
 run. An engine that fetches bundle b sees either the whole old bundle or the
 whole new one.
@@ -402,6 +402,8 @@ A thread starts a packet at ``DISPATCH[d]``, where d is the descriptor's dispatc
 class, with its 16 flags clear and its 32 registers zero. It runs bundles in
 order until a bundle parks it (``LKWAIT``, ``WAIT``) or ends the packet
 (``DONE``). After ``DONE`` the thread starts its next packet, if it holds one.
+The next packet is dispatched only when no lookup issued by the thread is
+outstanding, so a response always reaches the packet that asked for it.
 
 Every bundle sees the state as left by every earlier bundle of its thread:
 registers, flags, window and descriptor. Within a bundle all slots read the state
@@ -577,7 +579,8 @@ Target 0 is the next bundle, at the bundle address plus one, modulo 1024.
    * - 6
      - ``DONE``
      - ends the packet. The window and descriptor, with this bundle's rewrite,
-       go to the egress
+       go to the egress at once. Lookups still outstanding keep the thread from
+       starting its next packet until they are answered
    * - 7
      - reserved
      - as ``NEXT``
@@ -591,8 +594,10 @@ Performance
 
 An engine issues one bundle a cycle. Target 0 costs nothing, and a branch to
 targets 1 to 3 costs three cycles. A park or ``DONE`` costs two cycles when the
-next thread is already loaded. A bundle that reads a register written by the
-bundle just before it in the same thread costs one cycle. Two engines fetching
+next thread is already loaded. A bundle that reads a register or the
+descriptor written by the bundle just before it in the same thread costs one
+cycle. The descriptor is read through sources 48 and 49, and ``LKUP`` and
+``LKWAIT`` read r24 to r28 for the key. Two engines fetching
 from one instruction bank in one cycle cost one of them a cycle.
 
 Resets
@@ -604,8 +609,10 @@ A core reset (``rst_n``) alone:
   forgets every outstanding lookup;
 * holds ``hdr_in_tready``, ``hdr_out_tvalid`` and ``lkup_req_valid`` low from the
   cycle it takes effect until it ends;
+* drops every lookup response that arrives while it is in effect, without
+  counting it;
 * sets ``CTRL``, the counters and ``HASH_SEED`` to their reset values, and keeps
-  ``DISPATCH``, ``CONST`` and the instruction store;
+  ``DISPATCH``, ``CONST``, the staged code words and the instruction store;
 * holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An
   access already accepted completes after the reset ends, on the registers as
   the reset left them;

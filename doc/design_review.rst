@@ -1,0 +1,208 @@
+Merlon-PPE design review
+========================
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Rows R1 to R12 come from the review of the architecture. Rows P1 to P9 come
+from the review of the project's own additions in the Merlon-PPE interface
+document and the Merlon-PPE plan: the instruction set and bundle encoding,
+operand sources, the sequential rule and its interlock, the result-slot rule,
+the register map and code window, the resources that two requests meet at, the
+resets, the four-phase AXI4-Lite handshake, the unit boundaries, the memory
+layout and the plan's budgets. Each row was shown with a concrete case. The fix
+is in the plan or the interface document, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - serious
+     - With the egress banks in the east half, engine 1 had five 64x256
+       macros beside it. The widths came to 256.7 um against a core of 246 um,
+       with engine logic at 73 to 84% local density.
+     - Egress banks moved below the instruction banks in the centre column.
+       Each half holds one three-high stack and is 85.5 um wide, and engine 1
+       mirrors engine 0.
+     - First placement, per-region utilization from the project's script, and
+       the floorplan check in CI (keep-outs, orientation, pin sides).
+   * - R2
+     - serious
+     - Two 128-bit results occupied one 256-bit word with no write mask, so the
+       slot 1 response overwrote slot 0, and read-modify-write needed 8 port
+       cycles for 4 back-to-back responses.
+     - One result per word. Every response is one whole-word write in the
+       cycle it reaches the engine.
+     - ``+test=conflict`` (both lookups of one thread answered on consecutive
+       cycles, both results used by the rewrite and checked at the egress).
+   * - R3
+     - serious
+     - Window words and egress slots hold exactly the 512 data bits, so the
+       64-bit descriptors had nowhere to go.
+     - Window descriptors in lookup-result words 2 and 3, egress descriptors
+       in a 64 x 64 flop array, cell estimate raised to 10,000 um2.
+     - ``+test=egress_full`` (``hdr_out_tuser`` checked with all 64 slots full).
+   * - R4
+     - serious
+     - A one-bit generation in the tag is cleared by a core reset, so a
+       response to a request from before the reset matched a new request.
+     - No generation bit. A quiet period of ``QUIET_CYCLES`` (512) after a core
+       reset, with ``lkup_req_valid`` low and every response dropped and
+       counted.
+     - ``+test=core_reset`` (stale responses during and after the quiet
+       period). The model-checking counterexample is one of its cases.
+   * - R5
+     - serious
+     - Registers written in W made bundle i+2 read an old value.
+     - Registers are written at the end of X. W does write-back to memories.
+     - ``+test=hazards`` (dependent bundles at distances 1, 2 and 3).
+   * - R6
+     - serious
+     - The throughput budget assumed seven bundles between parks, counted two
+       context loads a packet instead of three, and had no cost for taken
+       targets.
+     - Per-thread state in flops, a valid bit per register word, a budget of
+       29 cycles, and a bench program that states its segment lengths.
+     - ``+test=workload`` (the goal's figure) and ``+test=uneven`` (segments of
+       12, 5 and 3, figure reported).
+   * - R7
+     - serious
+     - A core reset between the beats of a header misframed every later header
+       at the ingress and gave a three-beat header at the egress.
+     - Both streams frame by ``tlast``. The ingress drops and counts a ``tlast``
+       beat where a first beat is expected, and the egress raises ``tvalid``
+       only with both beats staged.
+     - ``+test=framing`` and ``+test=core_reset`` (reset between beats at both
+       ports).
+   * - R8
+     - serious
+     - Clock gates stayed closed during a synchronous reset, so gated thread
+       state was unknown after power-up and a parked thread survived a core
+       reset.
+     - Each such gate is also opened by its domain's synchronized reset.
+     - The four-state simulation (no control output unknown after reset) and
+       ``+test=core_reset`` with a parked thread.
+   * - R9
+     - serious
+     - Each of the 2,664 macro inputs needs 50 ps of hold (55 ps derated), so
+       5,000 to 8,000 delay cells at the fast corner, absent from the budget.
+     - Macro clock pins about 50 ps ahead of the registers, the one written
+       exception to the skew target. Hold cells in the area estimate.
+     - First clock tree and hold repair, with the count of hold cells and the
+       fast-corner hold slack recorded in the run record.
+   * - R10
+     - minor
+     - A scan chain that mixed ``clk`` and ``lite_clk`` flops would shift wrongly
+       if the two clocks differed in shift mode.
+     - The ``lite_clk`` flops form their own chain, and both clocks run at
+       100 MHz in phase in shift mode.
+     - Scan shift simulation through every chain.
+   * - R11
+     - minor
+     - A one-cycle pulse from ``clk`` on an edge with no ``lite_clk`` edge was
+       missed.
+     - Signals from ``clk`` to ``lite_clk`` are held two core cycles, those the
+       other way are levels.
+     - ``+test=axil`` (accesses started on either phase).
+   * - R12
+     - minor
+     - A 32-bit code write into a 128-bit bundle with no write mask overwrote
+       the other 96 bits.
+     - Four words are staged and written as one whole bundle.
+     - ``+test=axil`` (code written and read back while engines run).
+   * - P1
+     - serious
+     - LKUP to slot 0, then ``DONE`` with the lookup outstanding. The thread's
+       next packet starts, issues ``LKWAIT`` to slot 0, and is dispatched with
+       the old packet's response, while its own response is dropped.
+     - A thread's next packet is dispatched only when no lookup of the thread
+       is outstanding. The header still leaves at ``DONE``. Interface document,
+       Engines and threads.
+     - ``+test=hazards`` (LKUP, ``DONE``, next packet ``LKWAIT`` on the same
+       slot, long response latency).
+   * - P2
+     - serious
+     - AXI4-Lite reset while a code write waits for its bank. After the reset
+       the slave sees ``req`` and ``ack`` low, starts a new access, and takes
+       the old write's ``ack`` as its own, so the new access is lost.
+     - ``core_busy`` is also high while an access taken by the core side is
+       unfinished, and the slave raises ``req`` only with ``core_busy`` and
+       ``ack`` low. Plan, AXI4-Lite slave and control registers.
+     - ``+test=lite_reset`` (reset during a code write held off by fetches) and
+       ``+test=first_access``.
+   * - P3
+     - serious
+     - A descriptor rewrite followed by a read of source 48 in the next
+       bundle, or a write of r24 followed by LKUP, reads the old value,
+       because the interlock only covers registers named in operand fields.
+     - The one-cycle interlock covers the descriptor (sources 48 and 49) and
+       the key registers r24 to r28 of LKUP and ``LKWAIT``. Interface
+       document, Performance.
+     - ``+test=hazards`` (both cases against the reference model).
+   * - P4
+     - minor
+     - A lookup response that arrives while the core reset is in effect is
+       dropped but cannot be counted, since the counter is held in reset,
+       though the interface document counts every drop.
+     - Such responses are dropped without counting. Interface document,
+       Resets.
+     - ``+test=core_reset`` (responses during the reset, ``CNT_RSP_DROP``
+       checked).
+   * - P5
+     - serious
+     - The finished headers of engine 1 (583 wires) and the released headers
+       (576 wires) both cross the east egress bank, 46.8 um tall, where M6 is
+       the only horizontal layer: 1,159 wires on 731 tracks. A single copy
+       of the tables adds 672 wires to the far engine.
+     - Finished and released headers move one 256-bit beat a cycle, the
+       release runs along the south strip, bank multiplexers sit in the
+       column, and each half holds a copy of the tables. Plan, Wiring across
+       the centre column.
+     - First global route, congestion over the column's macros recorded in the
+       run record, and ``+test=workload`` for the throughput figure.
+   * - P6
+     - minor
+     - The region budgets (4,800 um2 in each half and 2,000 um2 in the
+       column) add to 11,600 um2, while the outline is sized from 10,000 um2,
+       so the halves were planned at 54% against a base of 46%.
+     - Region budgets derived from one flop and cell estimate. Plan, Regions.
+     - First placement, per-region utilization from the project's script.
+   * - P7
+     - minor
+     - The architecture asks for 16 chains of nearly equal length, but the
+       ``lite_clk`` chain holds about 100 flops and the other chains about
+       1,262 each.
+     - 15 balanced ``clk`` chains and one short ``lite_clk`` chain. The shift
+       time is set by the longest. Plan, Scan.
+     - Scan shift simulation through every chain, and the scan check in CI.
+   * - P8
+     - minor
+     - The throughput budget has no line for the one-cycle stall of adjacent
+       dependent bundles. With four of them the bench program needs 33 cycles
+       against 32.
+     - The budget carries the line, and the bench program keeps dependent
+       bundles two apart. Plan, Throughput budget.
+     - ``+test=workload`` (the goal's figure).
+   * - P9
+     - minor
+     - A word-3 code write done just before a core reset is done again after
+       it, because the slave still holds the request. If the reset cleared the
+       staged words, the bundle becomes {word 3, 0, 0, 0}.
+     - The staged words keep their value through a core reset. Interface
+       document, Code window and Resets.
+     - ``+test=core_reset`` (code write in flight at the reset, bundle read
+       back).
+
+The following cases were worked through without a fault: the bundle fields
+(41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets
+and 6-bit sources), the register map within 16 address bits, a code write to a
+bundle being fetched, the ingress with all 64 egress slots taken and three
+engines, the quiet period against a response to a request taken in the last
+cycle before a core reset (the reset lasts at least four cycles, so the margin
+is at least four cycles), clock gates under reset and in shift, pin counts
+against the edges, the port budgets, and the critical loop at SS with the
+derates.
