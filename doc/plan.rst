@@ -332,11 +332,47 @@ write, and give an unknown output after a write.
 Engine count
 ------------
 
-``ENGINES`` is planned at 2. It is set once, after the first synthesis, to the
-value from 1 to 3 that comes nearest 48,000 cells, and the figures below are
-for two engines. Throughput scales in proportion to the engine count, and the
-locked goal holds the product of the bench's cycles per packet and engine count
-to 32 or less.
+``ENGINES`` was planned at 2 and is set to the value from 1 to 3 that comes
+nearest 48,000 cells at the first synthesis. The counts below are of the
+synthesized netlist before scan insertion, from ``make cell-counts`` (the
+project's synthesis script at the slow corner with the functional SDC, RTL of
+commit fb5110e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - cells
+     - registers
+     - area with macros (um2)
+   * - 1
+     - 46,231
+     - 13,031
+     - 20,590
+   * - 2
+     - 81,091
+     - 20,398
+     - 30,317
+   * - 3
+     - 115,409
+     - 27,767
+     - 40,048
+
+``ENGINES`` is therefore 1, the default of ``ppe_tile``. The tile then carries
+nine macros rather than twelve (four instruction banks, the engine's three
+memories and the two egress banks), and its throughput is half the planned one:
+one packet per 32 cycles or less, which the locked goal allows, since it holds
+the product of the bench's cycles per packet and the engine count to 32 or less.
+
+The planned 48,000 cells for two engines was low by about 33,000 cells. An
+engine comes to about 34,900 cells and the rest of the tile to about 11,300
+(46,231 less one engine). The estimate missed three things. Every register is a
+DFFHQN with an inverter on its output, because only that flip-flop has a scan
+twin and synthesis keeps the register polarity (about 5,600 inverters an
+engine). The five operand multiplexers of 59 sources take about 5,000 cells an
+engine, and the write multiplexers of the active register set about 3,000.
+Figures elsewhere in this plan that were derived for two engines are marked so
+where they have not yet been redone.
 
 Throughput budget
 -----------------

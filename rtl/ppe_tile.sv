@@ -1,5 +1,5 @@
 module ppe_tile #(
-  parameter int ENGINES = 2,
+  parameter int ENGINES = 1,
   parameter int QUIET_CYCLES = 512
 ) (
   input clk,
