@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Standard-cell area over the core area less the macro footprints, from a placed DEF."""
+
+import argparse
+import sys
+
+import layout_files
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    views = parser.add_mutually_exclusive_group(required=True)
+    views.add_argument("--lef", nargs="+", help="technology, cell and macro LEFs")
+    views.add_argument("--settings", help="the flow's settings file, which names the LEFs")
+    parser.add_argument("--target", type=float, default=46.0, help="percent (46 for the base revision)")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="percentage points either way")
+    args = parser.parse_args()
+
+    try:
+        lefs = args.lef
+        if args.settings:
+            settings = layout_files.read_settings(args.settings, ["tech_lef", "cell_lefs", "macro_lefs"],
+                                                  layout_files.platform_dir())
+            lefs = [settings.get("tech_lef", "")] + [path for name in ("cell_lefs", "macro_lefs")
+                                                      for path in layout_files.tcl_list(settings.get(name, ""))]
+        macros = layout_files.read_lefs(lefs)
+        design = layout_files.read_def(args.def_file, layout_files.read_sites(lefs))
+        share, cell_area, core, macro_area, cells = layout_files.utilization(design, macros)
+    except layout_files.CannotRun as error:
+        print(f"FAIL utilization: cannot run ({error})")
+        return 2
+    print(f"read: {args.def_file} ({len(design.components)} components), {len(macros)} LEF macros")
+    print(f"utilization: {cells} standard cells of {cell_area:.1f} um2 (taps and ties in, fillers and decaps out), "
+          f"core {core:.1f} um2, macros {macro_area:.1f} um2")
+    percent = 100.0 * share
+    verdict = "PASS" if abs(percent - args.target) <= args.tolerance else "FAIL"
+    print(f"{verdict} utilization: {percent:.1f}% against {args.target:g}% +/- {args.tolerance:g}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
