@@ -1,0 +1,84 @@
+{
+  "top": "ppe_tile",
+  "files": [
+    "rtl/ppe_sram_256x128.sv",
+    "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_reset_sync.sv",
+    "rtl/ppe_ifetch.sv",
+    "rtl/ppe_csr.sv",
+    "rtl/ppe_axil_slave.sv",
+    "rtl/ppe_lookup.sv",
+    "rtl/ppe_ingress.sv",
+    "rtl/ppe_egress.sv",
+    "rtl/ppe_branch.sv",
+    "rtl/ppe_datapath.sv",
+    "rtl/ppe_sched.sv",
+    "rtl/ppe_engine.sv",
+    "rtl/ppe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ppe_tile_tb",
+    "files": [
+      "tb/ppe_tb_pkg.sv",
+      "tb/ppe_model_pkg.sv",
+      "tb/ppe_programs_pkg.sv",
+      "tb/ppe_tile_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ppe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ppe_tile.func.sdc",
+      "constraints/ppe_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "engine_cycles_per_packet",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

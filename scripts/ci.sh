@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# runs every landing check, goes on after a failure, and fails if any failed
+set -u
+
+cd "$(dirname "$0")/.."
+flow=build/flow
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+# function checks on the RTL and bench
+step function signoff run signoff/ppe_tile.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench}" --out build/signoff/ci-function
+
+# flow through global placement, scan stitch and equivalence
+step flow make flow-ci
+
+# legal placement for the constraint and floorplan checks
+step place make place
+
+step early signoff run signoff/ppe_tile.toml --early $flow/place/ppe_tile.def --out build/signoff/ci-early
+
+step floorplan python3 scripts/floorplan_check.py --def $flow/place/ppe_tile.def \
+  --settings flow/settings.tcl --chains $flow/place/scan_chains.txt
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0

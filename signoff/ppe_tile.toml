@@ -1,0 +1,69 @@
+include = "signoff/ppe_tile.limits.toml"
+name = "ppe_tile"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ppe_tile.synth.v"
+def = "build/flow/final/ppe_tile.def"
+gds = "build/flow/final/ppe_tile.gds"
+
+# func is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/ppe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppe_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# scan ports, both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# functional ports while shifting
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "lkup_*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.180]
+output_ns = [0.0, 1.180]
