@@ -25,7 +25,8 @@ Units
    * - header ingress
      - ``ppe_ingress``
      - framing, arrival sequence and egress slot, engine choice, header
-       transfer to the engine (through one register slice for engine 1)
+       transfer to the engine (through one register slice for each engine
+       after the first)
    * - in-order egress
      - ``ppe_egress``
      - two banks of 64 finished headers by egress slot, a 64 x 64 descriptor
@@ -174,8 +175,9 @@ Engine and egress
      - 64
      - the descriptor as the program left it, with the first beat
 
-A finished header crosses to the egress as two beats because a 512-bit bus
-does not fit over an egress bank (see Wiring across the centre column).
+A finished header crosses to the egress as two beats because the bank column
+lies between the engine and the egress, and a full-width transfer would take
+most of the signal tracks over the banks (see Wiring across the bank column).
 
 Engine and lookup interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,22 +373,26 @@ DFFHQN with an inverter on its output, because only that flip-flop has a scan
 twin and synthesis keeps the register polarity (about 5,600 inverters an
 engine). The five operand multiplexers of 59 sources take about 5,000 cells an
 engine, and the write multiplexers of the active register set about 3,000.
-Figures elsewhere in this plan that were derived for two engines are marked so
-where they have not yet been redone.
+
+The sections below describe the one-engine tile as it is built. Figures
+derived for two engines are kept only where they still serve, and they are
+marked so.
 
 Throughput budget
 -----------------
 
 The bench's forwarding program issues 20 bundles a packet with two 120-cycle
 lookups, so each packet is split into three segments by two ``LKWAIT`` and one
-``DONE``. With two engines the tile must finish a packet every 16 cycles, so
-each engine has 32 cycles a packet. The costs come from the interface
-document's Performance section.
+``DONE``. The locked goal holds the product of the bench's cycles per packet and
+the engine count to 32 or less. With one engine the engine therefore has 32
+cycles a packet, and the tile finishes a packet every 32 cycles or less, half
+the rate of the two-engine plan. The costs come from the interface document's
+Performance section.
 
 .. list-table::
    :header-rows: 1
 
-   * - per packet and engine
+   * - per packet, one engine
      - cycles
    * - bundles issued
      - 20
@@ -398,27 +404,53 @@ document's Performance section.
      - 0
    * - bundles that read a register written by the bundle just before, 1 each
      - 0
-   * - bank conflicts after a discontinuity
-     - 1
+   * - bank conflicts (code accesses only, with one engine)
+     - 0
    * - total, against 32
-     - 29
+     - 28
 
-The margin is three cycles. The bench program therefore states its segment
-lengths, takes target 0 on its forwarding path, and keeps dependent bundles
-at least two apart. Each adjacent dependency left in it costs one cycle of the
-margin, and a fourth one misses the goal.
+The two-engine budget carried one more cycle for a bank conflict between the
+engines, 29 in all. With one engine only a code access can take a bank from the
+fetch, and the bench writes no code while it measures. The bench program states
+its segment lengths, takes target 0 on its forwarding path and keeps dependent
+bundles at least two apart.
 
-Sixteen threads per engine cover the lookup latency. A packet holds its thread
-for about 2 x 120 cycles of lookups and 29 cycles of its own, so about 269
-cycles, and an engine takes a new packet every 32 cycles. About 269 / 32 = 8.4
-threads are therefore busy at once, which leaves room for longer lookups.
+The figure is measured in two runs of the sign-off bench (logs in
+``build/signoff/try-function/bench/``). Both print ``FIGURE engines 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - segments (bundles)
+     - cycles per packet
+     - margin to 32
+   * - ``+test=workload``
+     - 7, 7, 6
+     - 26.00
+     - 6.00
+   * - ``+test=uneven``
+     - 12, 5, 3
+     - 29.84
+     - 2.16
+
+The workload figure is exactly the bundles and the three switches. Segments of
+six or more bundles leave each background swap time to finish, and no other
+engine contends for a bank. The uneven split costs 3.84 cycles more, for the
+stalls after its segments of 5 and 3 bundles. That is more than the budget's two
+cycles, and the split still meets the goal.
+
+Sixteen threads cover the lookup latency. A packet holds its thread for about
+2 x 120 cycles of lookups and 26 cycles of its own, so about 266 cycles, and
+the engine takes a new packet every 26 cycles. About 266 / 26 = 10.2 threads are
+therefore busy at once, which leaves room for longer lookups.
 
 Memory port occupancy
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every memory has one port, and each access is one whole word in one cycle. The
-table counts accesses per packet. An engine has 32 cycles a packet, and the
-egress banks see one packet every 16 cycles.
+table counts accesses per packet and gives the port use at the goal of 32
+cycles a packet and at the 26.00 cycles of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -426,33 +458,40 @@ egress banks see one packet every 16 cycles.
    * - memory
      - accesses per packet
      - count
-     - use
+     - use at 32
+     - use at 26
    * - register contexts
      - three loads of 4 words, two saves of at most 4
      - 20
      - 63%
+     - 77%
    * - header windows
      - ingress 2, three loads of 2, two saves of 2 when rewritten
      - 12
      - 38%
+     - 46%
    * - lookup results
      - responses 2, ingress descriptor 1, loads 1 + 2 + 3, descriptor saves
        up to 2
      - 9 to 11
      - 34%
+     - 42%
    * - egress bank, each
      - one beat written, one beat read for release
-     - 2 per 16 cycles
-     - 13%
+     - 2
+     - 6%
+     - 8%
    * - instruction bank, each
-     - two engines fetching one bundle a cycle over four banks
-     - 2 per 4 cycles
-     - 50%
+     - one engine fetching at most one bundle a cycle over four banks
+     - 20 or more, over four banks
+     - at most 25%
+     - at most 25%
 
 A background swap takes about eight cycles at the context memory (four saves,
-four loads and the read latency). A segment is about 29 / 3 = 10 cycles, so a
-swap finishes within the segment ahead of it except after the shortest
-segment, which the budget's two stall cycles cover.
+four loads and the read latency). A segment of the workload program is about
+26 / 3 = 9 cycles, so a swap finishes within the segment ahead of it except
+after a segment of fewer than about six bundles. The context memory is the
+busiest port and has room for the uneven split's extra cycles.
 
 Floorplan
 ---------
@@ -460,16 +499,15 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The core is sized from the standard-cell area at 46% utilization of the core
-less the macros, at 1.6:1:
+The floorplan script sizes the core from the synthesized netlist. It adds the
+area of the scan swap (each DFFHQN becomes the SDFH of its drive) and 5% for
+what placement and repair add, and then takes the even row count whose core at
+1.6:1 comes nearest 46% utilization of the core less the macros:
 
-* core area = cell area / 0.46 + macro area
-* width = sqrt(1.6 x core area), height = sqrt(core area / 1.6)
-
-The macro area is exact from the LEF views. The cell area is the plan's
-estimate of 10,000 um2 after scan insertion, including the egress descriptor
-array and the hold cells at the macro inputs, and it stays the plan's estimate
-until the first synthesis replaces it. The die area is locked at RTL freeze.
+* core target = macro area + 1.05 x cell area after the scan swap / 0.46
+* rows: the even count near sqrt(core target / 1.6) / 0.27 um whose core
+  comes nearest 46%, with 1.08 um from die to core on each side and the die
+  at 1.6:1
 
 .. list-table::
    :header-rows: 1
@@ -484,103 +522,132 @@ until the first synthesis replaces it. The die area is locked at RTL freeze.
      - 5,617.9
    * - fakeram7_64x256
      - 33.25 x 46.8 um
-     - 8
-     - 12,448.8
+     - 5
+     - 7,780.5
    * - macros
      -
+     - 9
+     - 13,398.4
+   * - standard cells, synthesized
      -
-     - 18,066.7
-   * - standard cells (estimate)
+     - 46,231
+     - 7,499.3
+   * - standard cells after the scan swap
+     -
+     - 13,031 flops
+     - 8,449.3
+   * - with 5% for placement and repair
      -
      -
-     - 10,000
-   * - core, 10,000 / 0.46 + 18,067
+     - 8,871.8
+   * - core target, 13,398.4 + 8,871.8 / 0.46
      -
      -
-     - 39,806
-   * - outline, 252.4 x 157.7, rounded
+     - 32,684.9
+   * - core, 528 rows of 4,248 sites
+     - 229.392 x 142.560 um
      -
+     - 32,702.1
+   * - die
+     - 231.552 x 144.720 um
      -
-     - 253 x 158 um
+     - 33,510.2
 
-The estimate checks against a flop count. The tile holds about 19,000 flops
-(Scan), which as SDFHx1 at 0.3645 um2 take 6,900 um2. The other 29,000 cells
-at an average of 0.09 um2 add 2,600 um2, and the 2,664 macro inputs about
-300 um2 of hold cells, giving 9,800 um2. With three engines the macros grow by
-three 64x256 instances (4,668 um2) and the cells by about 2,900 um2, so the
-outline would be redrawn.
+The macro and cell areas, the core and the die are read from the floorplan log
+(``build/flow/floorplan/floorplan.log``). The cell areas there are LEF
+footprints. Synthesis, which counts Liberty areas, reports 20,590 um2 with the
+macros (Engine count). The planned utilization is 46.0% by the same log. After
+placement and repair the standard cells cover 9,079 um2 of the 19,304 um2 left
+beside the macros, 47.0% (``scripts/utilization.py``, First placement run
+record).
 
-Regions
-~~~~~~~
+The hash revision adds about 8% of cells. On the scan netlist that is about
+680 um2, which gives about 50% in the same outline, the utilization the
+requirement gives for that revision.
 
-The core is cut into a centre column and two halves. The column holds the four
-instruction banks as two back-to-back pairs, 4 x 16.72 + 15 = 81.9 um wide with
-one inner channel of 15 um between the pairs, and the two egress banks below
-them, side by side with their pins facing a channel of 15 um between them. The
-column's macros are 84 + 46.8 = 130.8 um tall, which leaves 27.2 um for a north
-strip of 12 um (lookup interface) and a south strip of 15.2 um (AXI4-Lite slave,
-control registers, clock and reset entry, scan ports). Each half is (253 - 82) / 2 = 85.5 um wide
-and holds a stack of three 64x256 macros, 3 x 46.8 = 140.4 um tall, flush with
-the north edge with the lookup results at the top, so 17.6 um are left along
-its south edge. Each stack stands 15 um in from its outer edge, leaving the
-ingress strip (west) and the egress output strip (east) along the pins.
+The core height of 142.56 um rules out the two-engine arrangement. A stack of
+three 64x256 memories is 140.4 um tall, and a macro that is not flush with a
+core edge must leave a 15 um channel, so the stack needs 155.4 um. The
+instruction banks over the egress banks need 84 + 46.8 + 15 = 145.8 um. A core
+tall enough for the stack would be 248.6 x 155.4 um at 1.6:1, where the cells
+would fill only 35% of the room beside the macros. The macros therefore stand
+in one row of columns.
+
+Arrangement
+~~~~~~~~~~~
+
+The macros follow the data flow from the header-in pins on the west edge to the
+header-out pins on the east edge. The floorplan script finds each macro by its
+master and instance path and places it as below. Positions are die
+coordinates in um, and the core spans x 1.08 to 230.472 and y 1.08 to
+143.64.
 
 .. list-table::
    :header-rows: 1
 
-   * - region
-     - free area (um2)
-     - content
-     - cells (um2, estimate)
-     - local use
-   * - west half
-     - 85.5 x 158 - 3 x 1,556.1 = 8,841
-     - engine 0, ingress, one copy of the tables
-     - 3,300
-     - 37%
-   * - east half
-     - 8,841
-     - engine 1, egress output stage, descriptor array, one copy of the
-       tables
-     - 4,800
-     - 54%
-   * - centre column
-     - 82 x 158 - 4 x 1,404.5 - 2 x 1,556.1 = 4,226
-     - bank multiplexers and arbiters, egress write path, lookup interface,
-       control registers, AXI4-Lite slave
-     - 1,300
-     - 31%
-   * - hold cells at the 64x256 macros
-     - spread over the halves
+   * - x (um)
+     - macros, y (um)
+     - orientation, pin edge
+     - logic beside them
+   * - 1.08 to 16.08
      -
-     - 250
      -
-   * - total
-     - 21,908
+     - ingress strip along the header-in pins
+   * - 16.08 to 49.33
+     - header windows, 96.84 to 143.64
+     - R0, west
+     - header pin registers and ingress, engine logic below the memory
+   * - 49.33 to 82.58
+     - lookup results, 96.84 to 143.64, and contexts, 50.04 to 96.84
+     - MY, east
+     - engine logic and control registers below the memories
+   * - 82.58 to 100.33
      -
-     - 9,650
-     - 44%
+     -
+     - engine channel, 17.75 um, between the engine memories and the banks
+   * - 100.33 to 182.21
+     - instruction banks 0 to 3, 1.08 to 85.08
+     - R0, MY, R0, MY
+     - lookup response registers above the banks, under the lookup pins
+   * - 182.21 to 197.22
+     -
+     -
+     - egress channel, 15.01 um
+   * - 197.22 to 230.47
+     - egress banks 0 and 1, 96.84 to 143.64 and 50.04 to 96.84
+     - R0, west
+     - egress output stage below the banks, along the header-out pins
 
-An engine is about 5,060 flops (1,850 um2) and 10,000 other cells (900 um2).
-The 64 x 64 descriptor array (4,096 flops, 1,490 um2) sits in the east half next
-to the output stage that reads it, which makes the east half the densest region.
-The hash revision adds about 8% of cells beside each engine's compare slots, and
-is placed at about 50%.
+The signal pins of both macro types lie on M4 along one long edge, at x = 0 in
+R0, so R0 faces its pins west and MY east. The header windows face the ingress
+strip, and the lookup results and contexts face the engine. The instruction
+banks stand as two back-to-back pairs with a 15 um inner channel between
+them (x 133.77 to 148.77). Bank 0 faces the engine channel, banks 1 and 2 face
+the inner channel, and bank 3 faces the egress channel. The egress banks face
+the egress channel and stand flush with the north and east core edges.
 
-Macros are placed in R0 or MY only, with their pin edges facing logic and
-channels of at least 15 um, and flush with the core edge or with each other.
-The signal pins of both macro types lie on M4 along one 84 um or 46.8 um edge,
-at x = 0 in R0, so R0 faces its pins west and MY east.
+Macros are placed in R0 or MY only, flush with the core edge or with each other,
+or with a channel of at least 15 um. The script stops on any other gap, an
+overlap or a macro outside the core. Rows within a 2 um halo of each macro are
+cut, which is the placement keep-out, and the macro grid uses the same halo.
 
-Wiring across the centre column
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+In the placed design of the First placement run record the engine's fetch
+address registers sit in the inner bank channel, where the F1 stage reaches all
+four banks. The egress descriptor array fills the area above banks 2 and 3, the
+egress channel and the area below the egress banks. The open area south of the
+engine memories holds the operand registers, the datapath and the control
+registers, next to the AXI4-Lite pins. The lookup request queue and output
+registers are placed west of the banks, near the engine, and not under the
+lookup pins.
+
+Wiring across the bank column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both macro types obstruct M1 to M4, so over a macro the only horizontal signal
-layer is M6 (pitch 64 nm, M8 carries power). Every east-west bus crosses the
-column either over its macros or through its two strips. An egress bank is
-46.8 / 0.064 = 731 M6 tracks tall, an instruction bank 1,312. A strip offers
-M4 and M6 and half of the M2 tracks, 605 in a 12 um north strip and 766 in the
-15.2 um south strip.
+layer is M6 (pitch 64 nm, M8 carries power). An instruction bank is
+84 / 0.064 = 1,312 M6 tracks tall. Every east-west connection between the
+engine and the egress crosses the bank column, either over the banks or
+through the 58.6 um of logic above them.
 
 .. list-table::
    :header-rows: 1
@@ -588,39 +655,30 @@ M4 and M6 and half of the M2 tracks, 605 in a 12 um north strip and 766 in the
    * - crossing
      - wires
      - route
-     - use of the route
-   * - instruction bank outputs to the bank multiplexers in the inner channel
-       and each engine's bundle out to its half
-     - 256 at each pair
-     - over the instruction banks
-     - 20%
-   * - ingress to engine 1, through one register slice
-     - 330
-     - over the instruction banks
-     - 25%
-   * - each engine's finished headers, one beat a cycle
-     - 327
-     - over the egress bank on its side
-     - 45%
-   * - released beats to the east output strip, one beat a cycle
-     - 323
-     - south strip, then along the south of engine 1's stack
-     - 48% of the south strip
-   * - lookup requests and responses of engine 1
+   * - finished headers from the engine to the egress, one beat a cycle
+     - 329
+     - over the banks or above them, 25% of the M6 tracks over the banks
+   * - bank outputs to the bank multiplexer, and the bundle on to the engine
+     - 3 x 128, then 128
+     - over and between the banks
+   * - lookup requests and responses
      - 293
-     - north strip
-     - 48%
-   * - table writes to the per-engine copies of ``DISPATCH`` and ``CONST``
-     - 45
-     - south strip
-     - small
+     - above the banks, from the lookup pins to the engine
 
-The multiplexers are placed in the column so that one 128-bit bundle leaves for
-each half. ``ppe_csr`` keeps one copy of ``DISPATCH`` and ``CONST`` in each half
-and writes both together, because a single copy would send 672 wires to the
-far engine. With full-width transfers, the finished headers of engine 1
-(583 wires) and the released headers (576) would both cross the east egress bank,
-1,159 wires against 731 tracks.
+The 329 wires are the Engine and egress boundary of one beat (256 data, 64
+descriptor, slot, last, valid and ready). A full-width transfer of 583 wires,
+together with the bank outputs, would have taken most of the M6 tracks over
+bank 0. ``ppe_csr`` holds a single copy of ``DISPATCH`` and ``CONST``, next to the
+engine.
+
+The first global route (``build/flow/RUNS.txt``, G1) found the wall in the
+engine memories instead: 4,790 over-capacity gcell edges on M6, all over the
+lookup-result and context memories and the engine logic south of them. M6 is
+the only horizontal layer there, and a quarter of it was held back although no
+pin needs access over a macro. The routing adjustment is now 0.10 on M5 to M7
+and 0.20 on M2 (settings, routing). The latest global route leaves 4 gcell edges
+one track over the adjusted capacity, all with free tracks
+(``build/flow/global_route/global_route.log``).
 
 Pins
 ~~~~
@@ -631,44 +689,96 @@ Pins
    * - edge
      - interface
      - pins
-     - edge length
-     - pitch available
+     - span
+     - pitch
+     - layer, tracks per pin
    * - west
      - header in
      - 323
-     - 158 um
-     - 0.49 um
+     - core height, 142.56 um
+     - 0.441 um
+     - M4, 9.2
    * - east
      - header out
      - 323
-     - 158 um
-     - 0.49 um
+     - core height, 142.56 um
+     - 0.441 um
+     - M4, 9.2
    * - north
      - lookup request and response
      - 299
-     - 253 um
-     - 0.85 um
+     - over the bank column, 81.88 um
+     - 0.274 um
+     - M5, 5.7
    * - south
      - AXI4-Lite (114), clocks and resets (4), scan (34)
      - 152
-     - 253 um
-     - 1.66 um
+     - core west edge to the bank column, 99.25 um
+     - 0.653 um
+     - M5, 13.6
 
-West and east pins use M4 (pitch 48 nm) and north and south pins M5 (48 nm),
-so every edge has at least ten tracks per pin. Header pins run along the whole
-height of their strips. Lookup pins are kept to the middle 160 um of the north
-edge (11 tracks per pin), so that no pin is more than 80 um from the lookup
-strip. The pin order is part of the hand-off and is kept by the hash revision.
+M4 and M5 both have a 48 nm pitch. Pins are spread evenly over their span in
+the order of the settings, and then moved to the nearest track. Header pins run
+along the whole core height. The egress banks stand flush with the east core
+edge, so the header-out pins beside them are reached from above the banks. The
+script keeps the lookup pins over the bank column, as in the two-engine
+floorplan, where the lookup response registers sit. The order and positions are given in the Merlon-PPE
+integration notes, and the hash revision keeps them.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 Signals use M2 to M7. One third of the M7 tracks over the whole block is a
-routing blockage reserved for the chip's lookup bus, in evenly spaced groups,
-and it appears as an obstruction in the LEF abstract. M7 is vertical at a pitch
-of 64 nm, so 253 um carries 3,953 tracks, of which 1,318 are the chip's and
-2,635 remain. The window, extract and rewrite logic of each engine is kept
-compact so that its wiring stays on M2 to M6. M8 and M9 carry power only.
+routing blockage reserved for the chip's lookup bus, and it appears as an
+obstruction in the LEF abstract. M7 is vertical at a pitch of 64 nm. The
+blockage takes the first 64 tracks of every group of 192, so 4.096 um of every
+12.288 um, 33.6% of the M7 width (floorplan log). Of the 3,618 M7 tracks across
+231.552 um about 1,216 are the chip's. The window, extract and rewrite logic is
+kept compact so that its wiring stays on M2 to M6. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of one net (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54, on the row boundaries
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, also over the macros onto their M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - straps and supply pins, between the M6 straps
+   * - M9
+     - vertical
+     - 1.6
+     - 24.576
+     - straps and supply pins, in the open part of every M7 group
+
+VDD and VSS alternate on every strap layer. The layers are joined M1 to M2,
+M2 to M5, M5 to M6, M6 to M9 and M8 to M9. M7 carries no supply wire, and the
+stacks through it stand only under the M9 straps, so none lands on a reserved
+track. M8 straps lie between the M6 straps, so no M6 to M9 stack crosses an M8
+strap of the other net. The supply pins are the M8 and M9 straps, extended to
+the die edge. The floorplan log reports every VDD and VSS shape connected.
 
 Timing budget
 -------------
@@ -707,7 +817,8 @@ Critical loop
 The loop runs through three registers: the compares set the flags and the
 branch registers the next fetch address (X), the fetch address reaches the bank
 (F1), and the bank's output is registered as the bundle (F2). The extract
-shifter is the other long stage of X.
+shifter is the other long stage of X. The derivation below was made before
+synthesis and holds for one engine or two.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +837,7 @@ shifter is the other long stage of X.
      - 125
    * - next address priority (stall, park, reset), 2 levels
      - 80
-   * - wire from the compare slots to the fetch register at the column, 40 um
+   * - wire from the compare slots to the fetch register, 40 um
      - 30
    * - sum x 1.05, plus setup 33
      - 752, slack 389
@@ -773,18 +884,46 @@ shifter is the other long stage of X.
      - 887, slack 254
 
 The fetch address path gives up the macro clock offset and still has the most
-room, so the F1 and F2 registers can move to ease X. The X stage relies on the
-compare slots and the fetch address register sitting within 40 um of each
-other, which is why both engines' fetch address registers sit against the
-column. The extract shifter is the stage that sets the datapath's shape.
+room, so the F1 and F2 registers can move to ease X.
+
+The placed design confirms the loop as the worst path but not its size. After
+repair and detailed placement the worst ``clk`` path runs from the compare
+operand register ``u_datapath.x_a[33]`` through the compares and the branch
+target to ``u_branch.fetch_pc[1]`` (``build/flow/place/timing.rpt``, First
+placement run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - X stage, flags to fetch address
+     - budget (ps)
+     - placed (ps)
+   * - data arrival
+     - 719
+     - 1,030.2
+   * - required (1,176 less uncertainty and setup)
+     - 1,108
+     - 1,111.3
+   * - slack
+     - 389
+     - 81.1
+
+The placed path has 38 cells after the register, all SLVT, where the budget
+counted about 14 levels. Synthesis builds the compare, the flag priority and the
+target choice as one chain of complex AO and OA gates. The placer sits the
+fetch address registers in the inner bank channel and the operand registers
+south of the engine memories, far beyond the 40 um that the budget allowed. Clocks are ideal at this stage. After the clock
+tree the worst ``clk`` setup slack at SS is +102.2 ps
+(``build/flow/cts/cts.log``), and after global routing +78.3 ps
+(``build/flow/global_route/global_route.log``), both on estimated parasitics.
 
 Ports
 ~~~~~
 
 Port budgets count from the mean clock arrival at the registers, and a port
 register may be up to 30 ps from that mean. What remains inside is the period
-less the outside delay, the uncertainty and that 30 ps. Every port is
-registered inside its strip.
+less the outside delay, the uncertainty and that 30 ps. Every port has a
+register behind it.
 
 .. list-table::
    :header-rows: 1
@@ -829,34 +968,97 @@ registered inside its strip.
 ``lkup_req_ready`` is the tightest port because it selects the next queue entry
 into 160 output registers. Its fan-out tree (3 levels) is started at the pin.
 
+In the placed design (``build/flow/place/ppe_tile.def``) the lookup request
+registers lie west of the banks, most of them farther from their pins than the
+80 um of the budget. Every ``clk`` path, ports included, still has at least
++81.1 ps at placement. The worst port path is ``hdr_in_tvalid`` into
+``u_ingress.slots_used[6]`` at +81.8 ps, and the reset bounds have +987.9 ps
+(``build/flow/STATUS.txt``, ideal clocks).
+
 Clocking
 --------
 
-``clk`` (1.176 ns) and ``lite_clk`` (2.352 ns) enter at the south edge.
-``lite_clk`` is divided from the core clock on the chip, and its rising edges
-coincide with every other rising edge of ``clk``. The SDC creates both clocks
-on their ports with waveforms from 0, so the two are timed together. A path
-from ``clk`` to ``lite_clk`` is launched on any ``clk`` edge and captured on the
-next ``lite_clk`` edge, at the nearest 1.176 ns. A path the other way is captured
-on the next ``clk`` edge, also 1.176 ns. Those paths take the larger
-uncertainty of 70 ps. The four-phase handshake makes every crossing a level
-held for two core cycles, so the shorter window costs no function.
+``clk`` (1.176 ns) and ``lite_clk`` (2.352 ns) enter at the south edge, side by
+side at x = 53.6 and 54.3 um. ``lite_clk`` is divided from the core clock on the
+chip, and its rising edges coincide with every other rising edge of ``clk``. The
+SDC creates both clocks on their ports with waveforms from 0, so the two are
+timed together. A path from ``clk`` to ``lite_clk`` is launched on any ``clk``
+edge and captured on the next ``lite_clk`` edge, at the nearest 1.176 ns. A path
+the other way is captured on the next ``clk`` edge, also 1.176 ns. Those paths
+take the larger uncertainty of 70 ps. The four-phase handshake makes every
+crossing a level held for two core cycles, so the shorter window costs no
+function.
 
-A clock trunk runs north from the south strip through the column with taps to
-the two halves, and the tree builder works below the taps. The targets at SS
-are an insertion delay of at most 300 ps and a register skew within 40 ps. The
-one written exception is the SRAM clock pins, which hang about 50 ps ahead of
-the registers. Every macro input needs 50 ps of hold (55 ps derated), and the
-address and write paths have the slack to give (F1 above). The ``lite_clk``
-tree is balanced to the insertion delay of the ``clk`` tree, since the two
-domains exchange data every cycle. Port registers are kept within 30 ps of
-their clock's mean arrival.
+The mean position of the ``clk`` registers is (119.4, 74.5) um, over the bank
+column, between the engine logic to the west and the egress descriptor array
+to the east. The tree builder's top levels run north from the pin to there on M5 and
+serve as the trunk. A hand-placed trunk of two BUFx16f buffers was tried and
+added about 50 ps of insertion, because the builder builds its own tree below
+the tap (``build/flow/RUNS.txt``, C2). The clock tree script then does the
+following:
+
+* builds the tree with LVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx16f), a
+  skew target of 30 ps and sink clusters of 48, with clock wires on M5
+* takes the nine memory clock pins off the tree first, and afterwards drives
+  each through a BUFx4 of its own beside the pin from the tree net whose
+  measured arrival comes nearest 50 ps ahead of the mean register
+* delays ``lite_clk`` at its root with BUFx4 (RVT) buffers until its mean
+  register arrival is within 8 ps of the mean of ``clk``
+* reads the constraints again on the built tree, keeps the port budgets'
+  reference registers, and repairs setup and then hold at SS and FF
+
+The SRAM clock lead is the one written exception to the skew target. Every
+macro input needs 50 ps of hold (55 ps derated), and the address and write
+paths have the slack to give (F1 above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, estimated parasitics
+     - target
+     - result
+   * - ``clk`` mean register arrival
+     -
+     - 327.3 ps
+   * - ``lite_clk`` mean register arrival
+     - balanced to ``clk``
+     - 328.3 ps, 7 delay buffers
+   * - memory clock lead over the mean register
+     - about 50 ps
+     - 23.5 to 57.0 ps after legalizing
+   * - tree buffers, sinks
+     -
+     - 988, 13,031
+   * - setup and hold after repair, SS
+     - 0 or better
+     - +102.2 ps, +21.0 ps
+   * - setup and hold after repair, FF
+     - 0 or better
+     - +276.7 ps, +9.9 ps
+   * - buffers in front of the 1,872 macro inputs
+     -
+     - 160, one of them from hold repair
+   * - register insertion delay, project clock check
+     - 300 ps
+     - 369.9 ps
+   * - register skew, project clock check
+     - 40 ps
+     - 90.3 ps
+
+The figures down to the repair come from ``build/flow/cts/cts.log`` and
+``build/flow/cts/cts.rpt``, and the last three from the project's clock check
+(``build/flow/cts/clock_report.txt``). The check prices clock wire at the
+platform's mean clock RC rather than at M5's, which the tree builder uses, and
+misses both targets at SS (63.5 ps of skew at TT, 49.5 ps at FF). It is judged
+again on extracted parasitics. Port registers are kept within 30 ps of their
+clock's mean arrival.
 
 Clock gates come from ``ppe_clock_gate`` (ICGx1_ASAP7_75t_R) on the register
 sets, the windows, the per-thread state and the descriptor array, with
-``scan_en`` as the test enable. Synthesis may infer more. Every gate in front of
-registers with a synchronous reset is also opened by its domain's synchronized
-reset, so a reset reaches the registers behind it.
+``scan_en`` as the test enable. Synthesis keeps 236 clock gates in all
+(``build/flow/STATUS.txt``). Every gate in front of registers with a synchronous
+reset is also opened by its domain's synchronized reset, so a reset reaches the
+registers behind it.
 
 Reset
 -----
@@ -870,57 +1072,57 @@ synchronized reset is taken from the pin. The reset pins are bounded by
 Scan
 ----
 
-Full scan uses mux-D flops (SDFHx1, QN output). The flops are counted as
-follows, as an estimate until the first synthesis.
+Full scan uses mux-D flops (SDFH, QN output). The scan swap after the floorplan
+replaces every DFFHQN by the SDFH of its drive (13,013 SDFHx1 and 14 SDFHx2) and
+leaves the four reset synchronizer flops unscanned. In scan mode the
+synchronized resets come from the pins, so those flops observe nothing, and a
+scan multiplexer on a first stage would put chain logic on a node that can be
+metastable.
+
+The chains are stitched after the first global placement. The ``clk`` flops are
+cut into 15 strips of equal count from west to east, and each strip runs up its
+west half and down its east half, so every chain starts and ends at the south
+edge. The ``lite_clk`` flops form a chain of their own, so no chain changes
+clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - flops
-   * - engine, each: active and shadow register sets (2,048), windows (1,024),
-       result slots and descriptors (640), per-thread state (16 x 47),
-       pipeline and swap control (600)
-     - 5,060
-   * - two engines
-     - 10,120
-   * - egress: descriptor array 4,096, output stage 576, pointers
-     - 4,700
-   * - lookup interface: queues 2 x 4 x 157, output and response registers,
-       outstanding bits, quiet counter
-     - 1,630
-   * - control registers with two copies of the tables, counters, code staging
-     - 1,770
-   * - ingress, with the slice to engine 1
-     - 670
-   * - instruction fetch and reset synchronizers
-     - 30
-   * - ``clk`` total
-     - 18,920
-   * - AXI4-Lite slave (``lite_clk``)
-     - about 100
+   * - chains
+     - clock
+     - flops each
+     - data at ``scan_out``
+   * - 0 to 10
+     - ``clk``
+     - 861
+     - inverted
+   * - 11 to 14
+     - ``clk``
+     - 860
+     - true
+   * - 15
+     - ``lite_clk``
+     - 116
+     - true
 
-There are 16 chains. The ``lite_clk`` flops form a chain of their own, so no
-chain changes clock, and that chain holds about 100 flops. The other 15 chains
-share the ``clk`` flops, 18,920 / 15 = about 1,262 each, within one flop of each
-other. The 16 chains therefore cannot all be of nearly equal length. The shift
-time is set by the longest chain, 1,262 cycles at 100 MHz (12.6 us) a load.
-Chains are stitched by placement after the first global placement. The shift
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every SDFH inverts, so a
+chain of odd length returns the inverse of the bit shifted in. The 13,027 scan
+flops and the chain lengths are from the stitch
+(``build/flow/place/scan_chains.txt``). The 16 chains cannot all be of nearly
+equal length, because the ``lite_clk`` domain has only 116 flops. The shift time
+is set by the longest chain, 861 cycles at 100 MHz (8.61 us) a load. The shift
 mode runs both clocks at 10 ns, in phase, with ``scan_en`` and ``scan_mode`` at 1.
+The scan shift simulation passes through all 16 chains on the placed netlist
+(15,549 bits, ``build/scan/NOTES.txt``).
 
-Power grid and IR drop
-----------------------
-
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
-the block's supply pins, joined through M7 by via stacks only. Both macro types
-have their supply pins as M4 stripes across their width, so M5 straps are laid
-over every macro and dropped onto those stripes.
+IR drop budget
+--------------
 
 Static drop is held to 3% of the supply on each rail, so 21 mV at the typical
-corner (0.7 V). The block is flat, so that budget is not split between
-levels. The feed assumption is that each net is fed at its M9 block pins at the
-full supply. Any drop in the chip's own grid up to those pins is not in this
-budget and belongs to the chip.
+corner (0.7 V). The block is flat, so that budget is not split between levels.
+The feed assumption is that each net is fed at its M9 block pins at the full
+supply. Any drop in the chip's own grid up to those pins is not in this budget
+and belongs to the chip, since the drops of the levels add.
 
 .. list-table::
    :header-rows: 1
@@ -929,15 +1131,17 @@ budget and belongs to the chip.
      - power (mW)
    * - four instruction banks at 3 mW (the specification's figure)
      - 12
-   * - eight 64x256 macros at 2 mW (the specification's figure)
-     - 16
-   * - standard cells and clock tree at 850 MHz (estimate)
+   * - five 64x256 macros at 2 mW (the specification's figure)
+     - 10
+   * - standard cells and clock tree at 850 MHz (estimate, no power run yet)
      - 20
    * - total
-     - 48, so 69 mA a rail
+     - 42, so 60 mA a rail
 
-With 69 mA the grid must have an effective resistance under 21 / 69 = 0.30 ohm
-from the M9 pins to the worst point. The budget is split by grid level:
+The cell estimate is the two-engine plan's, kept because the one-engine tile
+has about the cell count that plan expected (46,231 against 48,000). With
+60 mA the grid must have an effective resistance under 21 / 60 = 0.35 ohm from
+the M9 pins to the worst point. The budget is split by grid level:
 
 .. list-table::
    :header-rows: 1
@@ -946,24 +1150,51 @@ from the M9 pins to the worst point. The budget is split by grid level:
      - drop (mV)
    * - M9 and M8 straps and the via stacks through M7
      - 5
-   * - M5 and M6 straps, and M5 to the macros' M4 stripes
+   * - M5 and M6 straps, and M5 to the macros' M4 supply bars
      - 8
    * - M2 and M1 rails to the cells
      - 8
    * - total
      - 21
 
-The instruction banks draw 17 mA within 82 x 84 um of the column, so the
-column gets M8 and M9 straps at the same pitch as the halves and M5 straps over
-every bank.
+The instruction banks draw 17 mA within the 81.9 x 84 um of the bank column at
+the south edge. The column gets the M8 and M9 straps at the same pitch as the
+rest of the block, which puts three or four M9 straps of each net over it, and
+M5 straps over every bank. Static drop has not yet been analysed.
 
 Threshold voltages
 ------------------
 
-Flops and clock buffers use RVT and logic LVT. SLVT is used only by timing
-repair, on at most 25% of cells (12,000 of 48,000), and is counted by the
-project's own script. The stages expected to take it are the extract shifter
-and the X stage's compare and target multiplexer.
+Flops use RVT, as synthesis is limited to DFFHQNx1 to x3 and the scan swap
+keeps the threshold of each. Logic uses LVT, and synthesis and repair take SLVT
+where timing needs it, on at most 25% of cells by the specification, counted
+by ``scripts/slvt_share.py``. The clock tree is LVT, because an RVT tree reached
+435 to 464 ps of insertion at SS against the 300 ps target, and an SLVT tree
+gained only about 15 ps over LVT (``build/flow/RUNS.txt``, C1 and C2). RVT
+buffers and inverters are barred from repair and serve as the ``lite_clk``
+delay buffers, and the RVT hold cells (HB1 to HB4) are freed for hold repair
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - RVT
+     - LVT
+     - SLVT
+     - source
+   * - placed
+     - 26.0%
+     - 73.4%
+     - 0.6% (321 of 51,042 cells)
+     - First placement run record, ``build/scan/NOTES.txt``
+   * - after the clock tree and hold repair
+     - 19,392 cells
+     - 38,369 cells
+     - 141 cells
+     - ``build/flow/RUNS.txt``, C3
+
+The whole critical loop runs through SLVT cells in the placed design.
 
 Hierarchy
 ---------

@@ -2,6 +2,9 @@ include = "signoff/ppe_tile.limits.toml"
 name = "ppe_tile"
 design = "design.json"
 
+# lite_clk is clk divided by two on the chip, rising edges together
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/flow/synth/ppe_tile.synth.v"
 def = "build/flow/final/ppe_tile.def"
@@ -67,3 +70,21 @@ name = "s_axil_*"
 modes = ["shift"]
 input_ns = [0.0, 1.180]
 output_ns = [0.0, 1.180]
+
+# reset pins, each synchronized by two flops in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchronizer in the clock domain of each"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers are bypassed and each reset is taken from its pin, as the test mode needs"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "every AXI4-Lite access is a whole word, so the interface ignores the write strobes"
