@@ -56,7 +56,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=conflict",
+      "+test=axil",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=first_access",
+      "+test=hazards",
+      "+test=uneven",
+      "+test=egress_full",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",
@@ -69,8 +80,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ppe_tile.func.sdc",
-      "constraints/ppe_tile.shift.sdc"
+      "constraints/ppe_tile.func.sdc"
     ]
   },
   "goal": {

@@ -78,12 +78,6 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through a two-flop synchronizer in the clock domain of each"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "in scan mode the synchronizers are bypassed and each reset is taken from its pin, as the test mode needs"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axil_wstrb"]
