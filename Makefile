@@ -4,13 +4,14 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
+PYTHON_EXE ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/ppe_tile.func.sdc
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan global_place place flow-ci ci equivalence picture model signoff cell-counts clean-flow
+.PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,6 +74,77 @@ $(FLOW_BUILD)/place/ppe_tile.def: $(FLOW_BUILD)/place/inputs.sha
 
 place: $(FLOW_BUILD)/place/ppe_tile.def
 
+# clock tree, memory clocks, lite_clk balance and repair at both corners
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/ppe_tile.def FORCE
+	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_COMMON) flow/cts.tcl flow/corner_timing.tcl,)
+
+$(FLOW_BUILD)/cts/ppe_tile.def: $(FLOW_BUILD)/cts/inputs.sha
+	$(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+
+cts: $(FLOW_BUILD)/cts/ppe_tile.def
+
+# global route, repair on its parasitics, antenna check
+$(FLOW_BUILD)/global_route/inputs.sha: $(FLOW_BUILD)/cts/ppe_tile.def FORCE
+	$(call stamp,$(FLOW_BUILD)/cts/ppe_tile.def $(FLOW_COMMON) flow/global_route.tcl flow/corner_timing.tcl,)
+
+$(FLOW_BUILD)/global_route/ppe_tile.def: $(FLOW_BUILD)/global_route/inputs.sha
+	$(call run_layout,flow/global_route.tcl,$(@D)/global_route.log)
+
+global_route: $(FLOW_BUILD)/global_route/ppe_tile.def
+
+# detailed route
+$(FLOW_BUILD)/detail_route/inputs.sha: $(FLOW_BUILD)/global_route/ppe_tile.def FORCE
+	$(call stamp,$(FLOW_BUILD)/global_route/ppe_tile.def $(FLOW_COMMON) flow/detail_route.tcl,)
+
+$(FLOW_BUILD)/detail_route/ppe_tile.def: $(FLOW_BUILD)/detail_route/inputs.sha
+	$(call run_layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+
+detail_route: $(FLOW_BUILD)/detail_route/ppe_tile.def
+
+# fillers, checks, final database, netlist and parasitics
+FINAL := $(FLOW_BUILD)/final/ppe_tile
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/detail_route/ppe_tile.def FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_route/ppe_tile.def $(FLOW_COMMON) flow/finish.tcl flow/corner_timing.tcl,)
+
+$(FINAL).def: $(FLOW_BUILD)/final/inputs.sha
+	$(call run_layout,flow/finish.tcl,$(@D)/finish.log)
+
+final: $(FINAL).def
+
+# layout stream, merged with the cells' own layouts
+GDS_FILES := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --gds $(GDS_FILES) --allow-empty 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+gds: $(FINAL).gds
+
+# hand-off views: abstract, timing models by corner, netlist, parasitics, constraints
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := ss tt ff
+$(VIEWS)/ppe_tile.views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/ppe_tile_%.lib: $(FINAL).def $(VIEWS)/ppe_tile.views.sdc flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log,VIEW_CORNER=$*)
+
+views: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppe_tile_$(corner).lib)
+	cp $(FUNC_SDC) constraints/ppe_tile.shift.sdc $(VIEWS)/
+	cp $(FINAL).v $(FINAL).gds $(VIEWS)/
+	ls -l $(VIEWS)
+
+# scripted round on the routed database for the last violations, then the
+# final stage again from its result
+eco:
+	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/eco/eco.log)
+	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final/finish_eco.log,FINISH_FROM=eco)
+	rm -f $(FINAL).gds
+	$(MAKE) --no-print-directory gds
+
 # picture of the placed design
 $(FLOW_BUILD)/place/ppe_tile.png: $(FLOW_BUILD)/place/ppe_tile.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
@@ -80,7 +152,13 @@ $(FLOW_BUILD)/place/ppe_tile.png: $(FLOW_BUILD)/place/ppe_tile.def flow/picture.
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
-picture: $(FLOW_BUILD)/place/ppe_tile.png
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	test -s $@
+
+picture: $(FLOW_BUILD)/place/ppe_tile.png $(if $(wildcard $(FINAL).def),$(FINAL).png)
 
 # equivalence of the netlist after global placement and stitching
 $(FLOW_BUILD)/equivalence/inputs.sha: $(FLOW_BUILD)/global_place/ppe_tile.def FORCE

@@ -77,6 +77,12 @@ if {[llength $engines] ni {1 2}} { error "floorplan: [llength $engines] engines 
 set column_width [expr {4 * $bank_width + $channel}]
 set column_height [expr {$bank_height + $memory_height}]
 
+# stacked memories stand two M4 pitches apart
+# their M4 obstructions are wide metal, which needs 72 nm to the other
+# memory's obstruction and to its bottom pins, 48 nm above its edge; a whole
+# number of pitches keeps every pin on the M4 grid
+set stack_gap 0.096
+
 # outline
 # the even row count closest to the target utilization, unless the single
 # engine's row of macro columns needs a wider core
@@ -138,7 +144,7 @@ if {[llength $engines] == 2} {
   } else {
     set column_y $y0
   }
-  set bank_y [expr {$column_y + $memory_height}]
+  set bank_y [expr {$column_y + $memory_height + $stack_gap}]
   foreach name $banks offset [bank_offsets] orientation $bank_orientations {
     place_macro -macro_name $name -location [list [expr {$column_x + $offset}] $bank_y] \
       -orientation $orientation -exact
@@ -159,7 +165,7 @@ if {[llength $engines] == 2} {
     }
     set y $y1
     foreach role {result window context} {
-      set y [expr {$y - $memory_height}]
+      set y [expr {$y - $memory_height - ($role eq "result" ? 0 : $stack_gap)}]
       place_macro -macro_name [dict get $engine_memories $engine $role] \
         -location [list $x $y] -orientation $orientation -exact
     }
@@ -176,7 +182,7 @@ if {[llength $engines] == 2} {
   place_macro -macro_name [dict get $engine_memories 0 result] \
     -location [list $x [expr {$y1 - $memory_height}]] -orientation MY -exact
   place_macro -macro_name [dict get $engine_memories 0 context] \
-    -location [list $x [expr {$y1 - 2 * $memory_height}]] -orientation MY -exact
+    -location [list $x [expr {$y1 - 2 * $memory_height - $stack_gap}]] -orientation MY -exact
 
   set egress_x [expr {$x1 - $memory_width}]
   set column_x [expr {$egress_x - $channel - $column_width}]
@@ -185,7 +191,7 @@ if {[llength $engines] == 2} {
     place_macro -macro_name $name -location [list [expr {$column_x + $offset}] $y0] \
       -orientation $orientation -exact
   }
-  foreach name $egress y [list [expr {$y1 - $memory_height}] [expr {$y1 - 2 * $memory_height}]] {
+  foreach name $egress y [list [expr {$y1 - $memory_height}] [expr {$y1 - 2 * $memory_height - $stack_gap}]] {
     place_macro -macro_name $name -location [list $egress_x $y] -orientation R0 -exact
   }
   set south_span [list $x0 $column_x]
@@ -222,11 +228,32 @@ foreach inst $macros {
     if {$dx < -1e-6 && $dy < -1e-6} { error "floorplan: $name overlaps [$other getName]" }
     set overlap_y [expr {$dy < -1e-6}]
     set overlap_x [expr {$dx < -1e-6}]
-    if {($overlap_y && $dx > 1e-6 && $dx < $channel - 1e-6) || ($overlap_x && $dy > 1e-6 && $dy < $channel - 1e-6)} {
+    if {($overlap_y && $dx > 1e-6 && $dx < $channel - 1e-6) || ($overlap_x && $dy > $stack_gap + 1e-6 && $dy < $channel - 1e-6)} {
       error [format "floorplan: %s and %s leave a channel of %.3f um" $name [$other getName] [expr {max($dx, $dy)}]]
     }
   }
 }
+
+# M4 tracks through the memory pins
+# the memories stand on the row grid, which leaves their M4 pins half a pitch
+# off the kit's M4 tracks and gives the router no access to any of them, so
+# the M4 grid is laid in step with the pins
+set m4 [[$db getTech] findLayer M4]
+set grid [$block findTrackGrid $m4]
+lassign [$grid getGridPatternX 0] x_origin - x_step
+lassign [$grid getGridPatternY 0] - - y_step
+set offsets {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $y_step}]
+  }
+}
+set offsets [lsort -unique -integer $offsets]
+if {[llength $offsets] != 1} { error "floorplan: memory pins lie on [llength $offsets] different M4 track offsets" }
+odb::dbTrackGrid_destroy $grid
+make_tracks M4 -x_offset [um $x_origin] -x_pitch [um $x_step] -y_offset [um [lindex $offsets 0]] -y_pitch [um $y_step]
 
 # rows, taps and keep-outs
 # the rows cut a halo away from each macro are the keep-out

@@ -6,7 +6,8 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, without the supply grid
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

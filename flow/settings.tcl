@@ -95,6 +95,53 @@ set place_density 0.60
 # timing
 set asynchronous_inputs {rst_n lite_rst_n}
 
+# fast corner, for hold
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
+
+# clock tree
+# M5 carries the clock wires, and the kit's mean clock RC overstates them.
+# An RVT tree reached 435 to 464 ps at the slow corner, so the tree is LVT to
+# keep within the 300 ps insertion target.
+set clock_wire_layer M5
+set clock_layers M4-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_max_skew 30
+set clock_sink_cluster 48
+set memory_clock_pin clk
+set memory_clock_lead 50
+set port_buffer BUFx4_ASAP7_75t_L
+set memory_clock_trials 8
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_buffer_delay 22
+# ps per um squared, half the signal wire's RC
+set memory_wire_delay 0.003
+
+# timing repair after the tree and on routes
+# delay cells are freed for hold repair alone
+set setup_margin 15
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set repair_utilization 75
+
+# routing
+# detailed routing starts only within this setup slack at global route
+set route_entry_slack -30
+set route_slew_margin 30
+# M5 to M7 run over the macros, where no pin needs access, so they keep a
+# smaller reserve; the first route overflowed M6 over the engine memories at
+# 0.25 with free tracks left. M2 gives a little more for the horizontal
+# edges along the memories' west sides, which stayed one track over.
+set global_route_adjustment {M2 0.20 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
+# every threshold flavour has its own fillers, so each implant row closes
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set extraction_rules $platform/rcx_patterns.rules
+
 source [file join $project flow checks.tcl]
 
 proc read_views {} {
@@ -112,6 +159,41 @@ proc read_stage {stage} {
   read_sdc $func_sdc
   source $platform/setRC.tcl
   set_dont_use $barred_cells
+}
+
+# both corners in one session, for repair after the tree
+# behind a built tree the constraints are read with the tree's mean arrival
+proc read_stage_corners {stage {tree_built 0}} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs build design func_sdc platform barred_cells clock_wire_layer
+  define_corners ss ff
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach lef $macro_lefs { read_lef $lef }
+  foreach lib $slow_libs { read_liberty -corner ss $lib }
+  foreach lib $fast_libs { read_liberty -corner ff $lib }
+  read_db $build/$stage/$design.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $func_sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    keep_reference_registers
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $barred_cells
+}
+
+# the port delays count from one register's clock pin; that register is kept
+# as it is, so that no repair can remove the reference of every port delay
+proc keep_reference_registers {} {
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch $words -reference_pin]
+    if {$at < 0} continue
+    set register [get_cells -of_objects [lindex $words $at+1]]
+    set_dont_touch $register
+    puts "reference: [get_name $clock] ports count from [get_full_name [lindex $words $at+1]]"
+  }
 }
 
 proc write_stage {stage} {
