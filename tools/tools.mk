@@ -62,3 +62,8 @@ define run_equivalence
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > out.log 2>&1; status=$$?; \
 	  tail -20 out.log; test $$status -eq 0
 endef
+
+# simulator and layout command for the project's own checks
+SIM ?= poppy sim -nospecify
+PNR ?= laypnr -exit
+export SIM PNR
