@@ -11,7 +11,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow
+.PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow readme-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -195,8 +195,19 @@ cell-counts:
 model:
 	$(MAKE) -C model
 
+# whole sign-off from the sources: layout to GDS with the ECO round and views,
+# then the sign-off command and the project's own checks
 signoff:
-	signoff run signoff/ppe_tile.toml
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views readme-picture
+	scripts/own_checks.sh $(FLOW_BUILD); own=$$?; \
+	signoff run signoff/ppe_tile.toml --record; status=$$?; \
+	test $$own -eq 0 && test $$status -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# the README's picture, scaled from the final layout picture
+readme-picture: $(FINAL).png
+	convert $< -resize 640x -colors 32 doc/ppe_tile.png
