@@ -1201,3 +1201,28 @@ Hierarchy
 
 The tile is one flat level with no hardened partition, so no flat timing
 across a hierarchy is needed and the IR drop budget has a single level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f91e63, the one-engine RTL that the first routed
+layout and the first whole sign-off run were built from. The sign-off run
+matched the final netlist to this RTL (check ``rtl``) and proved it equal to the
+synthesized netlist (check ``equiv``). The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 231.552
+     - 144.720
+   * - core
+     - 229.392
+     - 142.560
+
+A later RTL change needs a reason from a report, a review row or a failing
+test. The open bench fault of the random runs is in the simulation of the
+bench, so it does not reopen the RTL unless a failing test shows otherwise.

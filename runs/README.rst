@@ -37,3 +37,21 @@ over the core less the macros.
      - not run
      - 47.0%
      - `First placement <place_1.rst>`_
+   * - route 1
+     - routed, filled, GDS (runs G1 to F2)
+     - +106.0
+     - 0
+     - +11.8 (FF)
+     - 6 edges one track over the 10% reserve, all with free tracks
+     - 0 router markers
+     - 53.4%
+     - `First route <route_1.rst>`_
+   * - signoff 1
+     - full sign-off on route 1
+     - +113.0
+     - 0
+     - +10.9 (FF)
+     - n/a
+     - 58 (M7.W.2)
+     - 52.8%
+     - `First sign-off <signoff_1.rst>`_

@@ -5,10 +5,14 @@ design = "design.json"
 # lite_clk is clk divided by two on the chip, rising edges together
 related_clocks = [["clk", "lite_clk"]]
 
+# a run can judge a frozen copy of the layout: -D flow=build/snap
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ppe_tile.synth.v"
-def = "build/flow/final/ppe_tile.def"
-gds = "build/flow/final/ppe_tile.gds"
+synth = "$flow/synth/ppe_tile.synth.v"
+def = "$flow/final/ppe_tile.def"
+gds = "$flow/final/ppe_tile.gds"
 
 # func is the main mode
 [[mode]]
@@ -82,3 +86,13 @@ reason = "asynchronous reset pins, released through a two-flop synchronizer in t
 what = "unread_input"
 names = ["s_axil_wstrb"]
 reason = "every AXI4-Lite access is a whole word, so the interface ignores the write strobes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every AXI4-Lite access is a whole 32-bit word, so the two low address bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"

@@ -110,7 +110,7 @@ module ppe_tile_tb;
   int engines = 0;
   bit hash_rev = 0;
 
-  // reset synchronizers as the specification states them
+  // reset synchronizers, two flip-flops each
   bit core_q1 = 1'b1;
   bit core_q2 = 1'b1;
   bit core_q2_delayed = 1'b1;
@@ -180,6 +180,7 @@ module ppe_tile_tb;
   // lookup engine
   int request_ready_percent = 100;
   int fixed_latency = 0;
+  int response_burst = 0;
   int latency_min = 0;
   int latency_max = 0;
   int stale_percent = 0;
@@ -540,7 +541,10 @@ module ppe_tile_tb;
 
   // drivers
 
+  // with response_burst set, answers gather and leave back to back at every
+  // multiple of response_burst cycles
   function automatic int latency();
+    if (response_burst > 0) return int'(((cycle + 1) / response_burst + 1) * response_burst - cycle);
     if (fixed_latency > 0) return fixed_latency;
     if (latency_max > 0) return rand_range(rng_lookup, latency_min, latency_max);
     case (rand_range(rng_lookup, 0, 3))
@@ -632,16 +636,13 @@ module ppe_tile_tb;
     end
   endfunction
 
-  function automatic bit sink_ready();
-    case (sink_mode)
-      1: return 0;
-      2: return sink_budget > 0;
-      default: return (sink_percent >= 100) ? 1'b1 : chance(rng_sink, sink_percent);
-    endcase
-  endfunction
-
   always @(posedge clk) begin
     bit reset_cycle;
+    bit sink_draw;
+    bit request_draw;
+    bit [255:0] noise_data;
+    bit [63:0] noise_user;
+    bit noise_last;
     cycle = cycle + 1;
     reset_cycle = !core_q2;
     if (reset_cycle) begin
@@ -677,12 +678,24 @@ module ppe_tile_tb;
       hdr_in_tuser <= source_beat.user;
       hdr_in_tlast <= source_beat.last;
     end else if (source_noise) begin
-      hdr_in_tdata <= {8{rand32(rng_source)}};
-      hdr_in_tuser <= {2{rand32(rng_source)}};
-      hdr_in_tlast <= rand32(rng_source) % 2 == 0;
+      noise_data = {8{rand32(rng_source)}};
+      noise_user = {2{rand32(rng_source)}};
+      noise_last = rand32(rng_source) % 2 == 0;
+      hdr_in_tdata <= noise_data;
+      hdr_in_tuser <= noise_user;
+      hdr_in_tlast <= noise_last;
     end
-    hdr_out_tready <= sink_ready();
-    lkup_req_ready <= (request_ready_percent >= 100) ? 1'b1 : chance(rng_lookup, request_ready_percent);
+
+    // draw first: a draw on the right of a non-blocking assignment was seen
+    // to lose its state update in one simulator build
+    case (sink_mode)
+      1: sink_draw = 0;
+      2: sink_draw = sink_budget > 0;
+      default: sink_draw = (sink_percent >= 100) ? 1'b1 : chance(rng_sink, sink_percent);
+    endcase
+    request_draw = (request_ready_percent >= 100) ? 1'b1 : chance(rng_lookup, request_ready_percent);
+    hdr_out_tready <= sink_draw;
+    lkup_req_ready <= request_draw;
     lkup_rsp_valid <= next_rsp_valid;
     lkup_rsp_tag <= next_rsp_tag;
     lkup_rsp_data <= next_rsp_data;
@@ -1001,8 +1014,22 @@ module ppe_tile_tb;
     while (headers_out < count) @(posedge clk);
   endtask
 
+  // an outstanding request is answered in the last cycle before the reset
+  // takes effect, two edges after the pin falls
+  function automatic void answer_before_reset();
+    if (response_at.exists(cycle + 2)) return;
+    foreach (response_at[due]) begin
+      if (response_at[due].answer && out_valid[response_at[due].tag] && due > cycle + 2) begin
+        response_at[cycle + 2] = response_at[due];
+        response_at.delete(due);
+        return;
+      end
+    end
+  endfunction
+
   task automatic pulse_core_reset(input int length);
     @(negedge clk);
+    answer_before_reset();
     rst_n = 1'b0;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;

@@ -415,6 +415,7 @@
   task automatic test_core_reset();
     beat_t saved[$];
     bundle_t readback;
+    bit [31:0] value;
     bit [511:0] window;
     bit [31:0] data;
     watchdog_limit = 150000;
@@ -474,7 +475,16 @@
     for (int i = 0; i < 40; i++) send_forwarding(rand_range(rng_test, 0, 15));
     wait_cycles(150);
     if (!in_quiet()) error("bench: the second reset missed the quiet period");
-    pulse_core_reset(5);
+    value = rand32(rng_test);
+    fork
+      pulse_core_reset(5);
+      begin
+        wait_cycles(3);
+        reg_write(a_const(7), value);
+      end
+    join
+    model.consts[7] = value;
+    reg_expect(a_const(7), value, '1, "CONST[7] written across the core reset");
     reg_write(A_CTRL, 1);
 
     // a third reset after the quiet period, threads parked
@@ -483,7 +493,13 @@
     wait_cycles(200);
     wait_outstanding(12);
     for (int w = 0; w < 3; w++) reg_write(a_code(801, w), 32'hC0DE_0000 + 32'(w));
-    pulse_core_reset(8);
+    fork
+      pulse_core_reset(8);
+      begin
+        wait_cycles(4);
+        reg_expect(a_const(3), model.consts[3], '1, "CONST[3] read across the core reset");
+      end
+    join
     reg_write(a_code(800, 3), 32'hC0DE_0003);
     model.code[800] = 128'hC0DE_0003_C0DE_0002_C0DE_0001_C0DE_0000;
     read_bundle(800, readback);
@@ -696,6 +712,12 @@
     for (int i = 0; i < 80; i++) send_random(rand_range(rng_test, 0, 15));
     wait_idle("after the third burst");
     for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 10]);
+
+    // answers in bursts of back-to-back cycles while headers arrive at full rate
+    response_burst = 160;
+    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 15));
+    wait_idle("after the response bursts");
+    response_burst = 0;
 
     // slow answers hold threads after DONE
     latency_min = 150;
