@@ -53,5 +53,5 @@ over the core less the macros.
      - +10.9 (FF)
      - n/a
      - 58 (M7.W.2)
-     - 52.8%
+     - 53.4%
      - `First sign-off <signoff_1.rst>`_
