@@ -182,6 +182,16 @@ package ppe_tb_pkg;
     return low + int'(r % 32'(high - low + 1));
   endfunction
 
+  // percentile of a state that the caller has already advanced
+  function automatic int percentile(input bit [63:0] state);
+    bit [63:0] z;
+    z = state;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return int'(z[63:32] % 32'd100);
+  endfunction
+
   function automatic bit chance(inout bit [63:0] state, input int percent);
     return rand_range(state, 0, 99) < percent;
   endfunction

@@ -691,9 +691,15 @@ module ppe_tile_tb;
     case (sink_mode)
       1: sink_draw = 0;
       2: sink_draw = sink_budget > 0;
-      default: sink_draw = (sink_percent >= 100) ? 1'b1 : chance(rng_sink, sink_percent);
+      default: begin
+        // the state is advanced here, not through an inout argument, because one
+        // simulator build kept this state constant across calls
+        rng_sink = rng_sink + 64'h9E37_79B9_7F4A_7C15;
+        sink_draw = (sink_percent >= 100) || percentile(rng_sink) < sink_percent;
+      end
     endcase
-    request_draw = (request_ready_percent >= 100) ? 1'b1 : chance(rng_lookup, request_ready_percent);
+    rng_lookup = rng_lookup + 64'h9E37_79B9_7F4A_7C15;
+    request_draw = (request_ready_percent >= 100) || percentile(rng_lookup) < request_ready_percent;
     hdr_out_tready <= sink_draw;
     lkup_req_ready <= request_draw;
     lkup_rsp_valid <= next_rsp_valid;
