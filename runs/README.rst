@@ -55,3 +55,12 @@ over the core less the macros.
      - 58 (M7.W.2)
      - 53.4%
      - `First sign-off <signoff_1.rst>`_
+   * - bench fix
+     - bench, all twelve runs in Verilator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Random runs in the Verilator build <bench_random.rst>`_

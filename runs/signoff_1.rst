@@ -48,8 +48,9 @@ with that reason. The bench, gate-simulation and mutant items are one fault:
 in the Verilator build of the bench the sink stops raising ``hdr_out_tready`` in
 the second burst of the random test, while the tile holds ``hdr_out_tvalid``
 high with 64 headers inside. The same run passes in the project's simulator.
-The fault is in how that build runs the bench and was not found in this
-session; the runs stay in as listed misses. The slew misses and the M7 width
+The fault was in the bench's random draws in that build and is fixed since
+(Random runs in the Verilator build, in this folder); this run's figures stand
+as they were measured. The slew misses and the M7 width
 markers are layout work, listed in ``signoff/pending`` with the project's
 clock targets.
 
