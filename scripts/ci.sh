@@ -23,7 +23,7 @@ step() {
 }
 
 # function checks on the RTL and bench
-step function signoff run signoff/ppe_tile.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage}" --out build/signoff/ci-function
+step function signoff run signoff/ppe_tile.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
 # flow through global placement, scan stitch and equivalence
 step flow make flow-ci
