@@ -2,6 +2,7 @@ package ppe_programs_pkg;
   import ppe_tb_pkg::*;
 
   typedef bundle_t program_t[$];
+  typedef int source_list_t[$];
 
   // header layout used by the programs: ethernet at byte 0, ipv4 at byte 14
   localparam int OFF_ETHERTYPE = 96;
@@ -297,45 +298,46 @@ package ppe_programs_pkg;
   endfunction
 
   // random extract, compare/alu and rewrite work, no branch
-  function automatic bundle_t random_work(inout bit [63:0] rng, ref int sources[$]);
+  function automatic bundle_t random_work(input random_stream rng, input source_list_t sources);
     bundle_t b;
     b = '0;
-    if (chance(rng, 60)) begin
-      b = extract(b, 0, rand_range(rng, 0, 31), rand_range(rng, 0, 511));
+    if (rng.chance(60)) begin
+      b = extract(b, 0, rng.range(0, 31), rng.range(0, 511));
     end
-    if (chance(rng, 50)) begin
-      b = extract(b, 1, rand_range(rng, 0, 31), chance(rng, 30) ? rand_range(rng, 481, 511) : rand_range(rng, 0, 511));
+    if (rng.chance(50)) begin
+      b = extract(b, 1, rng.range(0, 31), rng.chance(30) ? rng.range(481, 511) : rng.range(0, 511));
     end
     for (int slot = 0; slot < 2; slot++) begin
-      if (chance(rng, 75)) begin
-        b = alu(b, slot, rand_range(rng, 0, 15), rand_range(rng, 0, 31),
-                sources[rand_range(rng, 0, sources.size() - 1)],
-                sources[rand_range(rng, 0, sources.size() - 1)]);
+      if (rng.chance(75)) begin
+        b = alu(b, slot, rng.range(0, 15), rng.range(0, 31),
+                sources[rng.range(0, sources.size() - 1)],
+                sources[rng.range(0, sources.size() - 1)]);
       end
     end
-    if (chance(rng, 45)) begin
-      b = rewrite(b, 4'(rand_range(rng, 1, 15)), chance(rng, 20) ? rand_range(rng, 16, 31) : rand_range(rng, 0, 15),
-                  sources[rand_range(rng, 0, sources.size() - 1)]);
+    if (rng.chance(45)) begin
+      b = rewrite(b, 4'(rng.range(1, 15)), rng.chance(20) ? rng.range(16, 31) : rng.range(0, 15),
+                  sources[rng.range(0, sources.size() - 1)]);
     end
     return b;
   endfunction
 
   // registers, constants, descriptor, zero, and the result slots defined so far
-  function automatic void source_pool(ref int sources[$], input bit defined0, input bit defined1);
-    sources.delete();
+  function automatic source_list_t source_pool(input bit defined0, input bit defined1);
+    source_list_t sources;
     for (int k = 0; k < 50; k++) sources.push_back(k);
     for (int w = 0; w < 4; w++) begin
       if (defined0) sources.push_back(res(0, w));
       if (defined1) sources.push_back(res(1, w));
     end
     for (int k = 59; k < 64; k++) sources.push_back(k);
+    return sources;
   endfunction
 
   // Random program in phases. Each phase may issue LKUP at a bundle that no
   // branch skips, and ends at a park (LKWAIT or WAIT) or at DONE. Branches only
   // go forward inside their phase, so every path reaches the end, and a result
   // slot is read only in phases after the park that defined it.
-  function automatic program_t random_program(inout bit [63:0] rng, input int base, input int max_length);
+  function automatic program_t random_program(input random_stream rng, input int base, input int max_length);
     program_t p;
     bundle_t b;
     int phases;
@@ -349,22 +351,22 @@ package ppe_programs_pkg;
     bit issued[2];
     int sources[$];
 
-    phases = rand_range(rng, 1, 3);
+    phases = rng.range(1, 3);
     defined[0] = 0;
     defined[1] = 0;
     for (int phase = 0; phase < phases; phase++) begin
-      length = rand_range(rng, 2, max_length);
+      length = rng.range(2, max_length);
       start = p.size();
       end_at = start + length - 1;
       lookup_at = -1;
       lookup_slot = 0;
       issued[0] = 0;
       issued[1] = 0;
-      if (chance(rng, 60) && length > 2) begin
-        lookup_at = start + rand_range(rng, 0, length - 2);
-        lookup_slot = rand_range(rng, 0, 1);
+      if (rng.chance(60) && length > 2) begin
+        lookup_at = start + rng.range(0, length - 2);
+        lookup_slot = rng.range(0, 1);
       end
-      source_pool(sources, defined[0], defined[1]);
+      sources = source_pool(defined[0], defined[1]);
 
       for (int i = start; i <= end_at; i++) begin
         b = random_work(rng, sources);
@@ -379,10 +381,10 @@ package ppe_programs_pkg;
               b = '0;
             end
             b = done(b);
-          end else if (chance(rng, (lookup_at >= 0) ? 50 : 15)) begin
+          end else if (rng.chance((lookup_at >= 0) ? 50 : 15)) begin
             b = wait_all(b);
           end else begin
-            target = (lookup_at >= 0) ? 1 - lookup_slot : rand_range(rng, 0, 1);
+            target = (lookup_at >= 0) ? 1 - lookup_slot : rng.range(0, 1);
             b = lkwait(b, target);
             issued[target] = 1;
           end
@@ -391,10 +393,10 @@ package ppe_programs_pkg;
         end else begin
           // forward targets stay inside the phase and never skip the LKUP
           target = (i < lookup_at) ? lookup_at : end_at;
-          case (rand_range(rng, 0, 9))
-            0, 1, 2: b = sel(b, rand_range(rng, 0, 15), rand_range(rng, 0, 15), base + rand_range(rng, i + 1, target),
-                             base + rand_range(rng, i + 1, target), base + rand_range(rng, i + 1, target));
-            3: b = jump(b, base + rand_range(rng, i + 1, target));
+          case (rng.range(0, 9))
+            0, 1, 2: b = sel(b, rng.range(0, 15), rng.range(0, 15), base + rng.range(i + 1, target),
+                             base + rng.range(i + 1, target), base + rng.range(i + 1, target));
+            3: b = jump(b, base + rng.range(i + 1, target));
             4: b.br_op = BR_RESERVED;
             default: b.br_op = BR_NEXT;
           endcase
@@ -409,7 +411,7 @@ package ppe_programs_pkg;
 
   // Straight random code in segments of the given lengths, each ending at
   // LKWAIT (slots taken in turn) and the last at DONE.
-  function automatic program_t segmented_program(inout bit [63:0] rng, input int lengths[$]);
+  function automatic program_t segmented_program(input random_stream rng, input int lengths[$]);
     program_t p;
     bundle_t b;
     int sources[$];
@@ -417,7 +419,7 @@ package ppe_programs_pkg;
     defined[0] = 0;
     defined[1] = 0;
     foreach (lengths[segment]) begin
-      source_pool(sources, defined[0], defined[1]);
+      sources = source_pool(defined[0], defined[1]);
       for (int i = 0; i < lengths[segment]; i++) begin
         b = random_work(rng, sources);
         if (i == lengths[segment] - 1) begin

@@ -165,36 +165,35 @@ package ppe_tb_pkg;
     return b;
   endfunction
 
-  // random numbers, splitmix64
-  function automatic bit [31:0] rand32(inout bit [63:0] state);
-    bit [63:0] z;
-    state = state + 64'h9E37_79B9_7F4A_7C15;
-    z = state;
-    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
-    z = z ^ (z >> 31);
-    return z[63:32];
-  endfunction
+  // random numbers, splitmix64. The state lives in an object because one
+  // simulator build lost updates of a state passed as an inout argument
+  class random_stream;
+    bit [63:0] state;
 
-  function automatic int rand_range(inout bit [63:0] state, input int low, input int high);
-    bit [31:0] r;
-    r = rand32(state);
-    return low + int'(r % 32'(high - low + 1));
-  endfunction
+    function new(bit [63:0] seed);
+      state = seed;
+    endfunction
 
-  // percentile of a state that the caller has already advanced
-  function automatic int percentile(input bit [63:0] state);
-    bit [63:0] z;
-    z = state;
-    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
-    z = z ^ (z >> 31);
-    return int'(z[63:32] % 32'd100);
-  endfunction
+    function bit [31:0] next();
+      bit [63:0] z;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      return z[63:32];
+    endfunction
 
-  function automatic bit chance(inout bit [63:0] state, input int percent);
-    return rand_range(state, 0, 99) < percent;
-  endfunction
+    function int range(int low, int high);
+      bit [31:0] r;
+      r = next();
+      return low + int'(r % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
 
   // lookup engine answer, a fixed function of key and seed
   function automatic bit [127:0] lookup_data(bit [151:0] key, bit [31:0] seed);

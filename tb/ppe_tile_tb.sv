@@ -157,7 +157,7 @@ module ppe_tile_tb;
   int source_gap_max = 4;
   bit source_noise = 0;
   bit source_mid_header = 0;
-  bit [63:0] rng_source = 64'd11;
+  random_stream rng_source = new(64'd11);
 
   // ingress monitor
   bit in_second = 0;
@@ -168,7 +168,7 @@ module ppe_tile_tb;
   int sink_mode = 0;
   int sink_percent = 100;
   int sink_budget = 0;
-  bit [63:0] rng_sink = 64'd13;
+  random_stream rng_sink = new(64'd13);
   bit out_second = 0;
   bit [255:0] out_first_data = '0;
   bit [63:0] out_first_user = '0;
@@ -185,7 +185,7 @@ module ppe_tile_tb;
   int latency_max = 0;
   int stale_percent = 0;
   bit pair_mode = 0;
-  bit [63:0] rng_lookup = 64'd17;
+  random_stream rng_lookup = new(64'd17);
   bit [31:0] lookup_seed = 32'h1234_5678;
   bit out_valid[256];
   bit [151:0] out_key[256];
@@ -382,7 +382,7 @@ module ppe_tile_tb;
     count = stale_pool.size() / 3;
     for (int i = 0; i < count; i++) begin
       due = allocate(cycle + 1 + longint'(i));
-      response_at[due] = '{tag: stale_pool[0], data: {4{rand32(rng_lookup)}}, answer: 1'b1};
+      response_at[due] = '{tag: stale_pool[0], data: {4{rng_lookup.next()}}, answer: 1'b1};
       void'(stale_pool.pop_front());
       void'(stale_since.pop_front());
     end
@@ -396,8 +396,8 @@ module ppe_tile_tb;
       if (stale_pool.size() > 0) begin
         tag = stale_pool.pop_front();
         void'(stale_since.pop_front());
-      end else tag = {2'(rand_range(rng_lookup, 0, (engines > 0) ? engines - 1 : 1)), 4'(rand32(rng_lookup)), 2'(rand32(rng_lookup) % 2)};
-      response_at[cycle + 1] = '{tag: tag, data: {4{rand32(rng_lookup)}}, answer: 1'b1};
+      end else tag = {2'(rng_lookup.range(0, (engines > 0) ? engines - 1 : 1)), 4'(rng_lookup.next()), 2'(rng_lookup.next() % 2)};
+      response_at[cycle + 1] = '{tag: tag, data: {4{rng_lookup.next()}}, answer: 1'b1};
     end
   endfunction
 
@@ -412,9 +412,9 @@ module ppe_tile_tb;
     for (int i = 0; stale_pool.size() > 0; i++) begin
       if (i < 2) due = last - longint'(i);
       else if (stale_since[0] + QUIET_CYCLES > cycle && stale_since[0] + QUIET_CYCLES <= last) due = stale_since[0] + QUIET_CYCLES;
-      else due = cycle + longint'(rand_range(rng_lookup, 1, QUIET_CYCLES - 80));
+      else due = cycle + longint'(rng_lookup.range(1, QUIET_CYCLES - 80));
       while (response_at.exists(due)) due--;
-      response_at[due] = '{tag: stale_pool[0], data: {4{rand32(rng_lookup)}}, answer: 1'b1};
+      response_at[due] = '{tag: stale_pool[0], data: {4{rng_lookup.next()}}, answer: 1'b1};
       void'(stale_pool.pop_front());
       void'(stale_since.pop_front());
     end
@@ -546,11 +546,11 @@ module ppe_tile_tb;
   function automatic int latency();
     if (response_burst > 0) return int'(((cycle + 1) / response_burst + 1) * response_burst - cycle);
     if (fixed_latency > 0) return fixed_latency;
-    if (latency_max > 0) return rand_range(rng_lookup, latency_min, latency_max);
-    case (rand_range(rng_lookup, 0, 3))
-      0: return rand_range(rng_lookup, 1, 4);
-      1, 2: return rand_range(rng_lookup, 5, 120);
-      default: return rand_range(rng_lookup, 121, 400);
+    if (latency_max > 0) return rng_lookup.range(latency_min, latency_max);
+    case (rng_lookup.range(0, 3))
+      0: return rng_lookup.range(1, 4);
+      1, 2: return rng_lookup.range(5, 120);
+      default: return rng_lookup.range(121, 400);
     endcase
   endfunction
 
@@ -571,7 +571,7 @@ module ppe_tile_tb;
       foreach (held_tags[j]) if (held_tags[j] == partner) index = j;
       if (index >= 0) begin
         // both slots of one thread, answered in consecutive cycles
-        due = cycle + longint'(rand_range(rng_lookup, 1, 30));
+        due = cycle + longint'(rng_lookup.range(1, 30));
         while (response_at.exists(due) || response_at.exists(due + 1)) due++;
         response_at[due] = '{tag: tag, data: lookup_data(out_key[tag], lookup_seed), answer: 1'b1};
         response_at[due + 1] = '{tag: partner, data: lookup_data(out_key[partner], lookup_seed), answer: 1'b1};
@@ -588,10 +588,10 @@ module ppe_tile_tb;
   endfunction
 
   function automatic bit [7:0] bad_tag();
-    if (engines < 4 && chance(rng_lookup, 50)) begin
-      return {2'(rand_range(rng_lookup, engines, 3)), 4'(rand32(rng_lookup)), 2'(rand_range(rng_lookup, 0, 1))};
+    if (engines < 4 && rng_lookup.chance(50)) begin
+      return {2'(rng_lookup.range(engines, 3)), 4'(rng_lookup.next()), 2'(rng_lookup.range(0, 1))};
     end
-    return {2'(rand_range(rng_lookup, 0, engines - 1)), 4'(rand32(rng_lookup)), 2'(rand_range(rng_lookup, 2, 3))};
+    return {2'(rng_lookup.range(0, engines - 1)), 4'(rng_lookup.next()), 2'(rng_lookup.range(2, 3))};
   endfunction
 
   bit next_rsp_valid;
@@ -610,20 +610,20 @@ module ppe_tile_tb;
       next_rsp_valid = 1;
       next_rsp_tag = response.tag;
       next_rsp_data = response.data;
-    end else if (stale_percent > 0 && engines > 0 && chance(rng_lookup, stale_percent)) begin
+    end else if (stale_percent > 0 && engines > 0 && rng_lookup.chance(stale_percent)) begin
       next_rsp_valid = 1;
       next_rsp_tag = bad_tag();
-      next_rsp_data = {4{rand32(rng_lookup)}};
+      next_rsp_data = {4{rng_lookup.next()}};
     end else if (source_noise) begin
-      next_rsp_tag = 8'(rand32(rng_lookup));
-      next_rsp_data = {4{rand32(rng_lookup)}};
+      next_rsp_tag = 8'(rng_lookup.next());
+      next_rsp_data = {4{rng_lookup.next()}};
     end
   endfunction
 
   function automatic void drive_source();
     if (hdr_in_tvalid === 1'b1 && hdr_in_tready === 1'b1 && source_valid) begin
       source_valid = 0;
-      if (source_gap_percent > 0 && chance(rng_source, source_gap_percent)) source_gap = rand_range(rng_source, 1, source_gap_max);
+      if (source_gap_percent > 0 && rng_source.chance(source_gap_percent)) source_gap = rng_source.range(1, source_gap_max);
     end
     if (!source_valid) begin
       if (source_gap > 0) begin
@@ -678,9 +678,9 @@ module ppe_tile_tb;
       hdr_in_tuser <= source_beat.user;
       hdr_in_tlast <= source_beat.last;
     end else if (source_noise) begin
-      noise_data = {8{rand32(rng_source)}};
-      noise_user = {2{rand32(rng_source)}};
-      noise_last = rand32(rng_source) % 2 == 0;
+      noise_data = {8{rng_source.next()}};
+      noise_user = {2{rng_source.next()}};
+      noise_last = rng_source.next() % 2 == 0;
       hdr_in_tdata <= noise_data;
       hdr_in_tuser <= noise_user;
       hdr_in_tlast <= noise_last;
@@ -691,15 +691,9 @@ module ppe_tile_tb;
     case (sink_mode)
       1: sink_draw = 0;
       2: sink_draw = sink_budget > 0;
-      default: begin
-        // the state is advanced here, not through an inout argument, because one
-        // simulator build kept this state constant across calls
-        rng_sink = rng_sink + 64'h9E37_79B9_7F4A_7C15;
-        sink_draw = (sink_percent >= 100) || percentile(rng_sink) < sink_percent;
-      end
+      default: sink_draw = (sink_percent >= 100) || rng_sink.chance(sink_percent);
     endcase
-    rng_lookup = rng_lookup + 64'h9E37_79B9_7F4A_7C15;
-    request_draw = (request_ready_percent >= 100) || percentile(rng_lookup) < request_ready_percent;
+    request_draw = (request_ready_percent >= 100) || rng_lookup.chance(request_ready_percent);
     hdr_out_tready <= sink_draw;
     lkup_req_ready <= request_draw;
     lkup_rsp_valid <= next_rsp_valid;
@@ -789,7 +783,7 @@ module ppe_tile_tb;
 
   // axi4-lite master
 
-  bit [63:0] rng_lite = 64'd19;
+  random_stream rng_lite = new(64'd19);
   int lite_gap_max = 0;
   int lite_ready_percent = 100;
 
@@ -801,15 +795,15 @@ module ppe_tile_tb;
     bit address_done;
     bit data_done;
     ok = 0;
-    order = rand_range(rng_lite, 0, 2);
+    order = rng_lite.range(0, 2);
     if (!immediate) begin
       @(posedge lite_clk);
-      repeat (rand_range(rng_lite, 0, lite_gap_max)) @(posedge lite_clk);
+      repeat (rng_lite.range(0, lite_gap_max)) @(posedge lite_clk);
     end
     @(negedge clk);
     s_axil_awaddr = address;
     s_axil_wdata = data;
-    s_axil_wstrb = 4'(rand32(rng_lite));
+    s_axil_wstrb = 4'(rng_lite.next());
     s_axil_awvalid = (order != 2);
     s_axil_wvalid = (order != 1);
     address_done = 0;
@@ -827,7 +821,7 @@ module ppe_tile_tb;
       s_axil_awvalid = !address_done && (order != 2 || data_done);
       s_axil_wvalid = !data_done && (order != 1 || address_done);
     end
-    s_axil_bready = chance(rng_lite, lite_ready_percent);
+    s_axil_bready = rng_lite.chance(lite_ready_percent);
     forever begin
       @(posedge lite_clk);
       if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
@@ -841,7 +835,7 @@ module ppe_tile_tb;
         s_axil_bready = 1'b0;
         return;
       end
-      s_axil_bready = chance(rng_lite, lite_ready_percent);
+      s_axil_bready = rng_lite.chance(lite_ready_percent);
     end
   endtask
 
@@ -851,7 +845,7 @@ module ppe_tile_tb;
     data = '0;
     if (!immediate) begin
       @(posedge lite_clk);
-      repeat (rand_range(rng_lite, 0, lite_gap_max)) @(posedge lite_clk);
+      repeat (rng_lite.range(0, lite_gap_max)) @(posedge lite_clk);
     end
     @(negedge clk);
     s_axil_araddr = address;
@@ -867,7 +861,7 @@ module ppe_tile_tb;
       end
       s_axil_arvalid = !address_done;
     end
-    s_axil_rready = chance(rng_lite, lite_ready_percent);
+    s_axil_rready = rng_lite.chance(lite_ready_percent);
     forever begin
       @(posedge lite_clk);
       if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
@@ -882,7 +876,7 @@ module ppe_tile_tb;
         s_axil_rready = 1'b0;
         return;
       end
-      s_axil_rready = chance(rng_lite, lite_ready_percent);
+      s_axil_rready = rng_lite.chance(lite_ready_percent);
     end
   endtask
 
@@ -953,18 +947,18 @@ module ppe_tile_tb;
 
   // headers
 
-  bit [63:0] rng_test = 64'd23;
+  random_stream rng_test = new(64'd23);
 
   function automatic void send_header(bit [511:0] window, bit [63:0] desc);
     source_queue.push_back('{data: window[255:0], user: desc, last: 1'b0});
-    source_queue.push_back('{data: window[511:256], user: {rand32(rng_test), rand32(rng_test)}, last: 1'b1});
+    source_queue.push_back('{data: window[511:256], user: {rng_test.next(), rng_test.next()}, last: 1'b1});
   endfunction
 
   int header_sequence = 0;
 
   function automatic bit [511:0] random_window();
     bit [511:0] window;
-    for (int w = 0; w < 16; w++) window[32 * w +: 32] = rand32(rng_test);
+    for (int w = 0; w < 16; w++) window[32 * w +: 32] = rng_test.next();
     window[OFF_SEQUENCE +: 32] = 32'(header_sequence);
     header_sequence++;
     return window;
@@ -972,7 +966,7 @@ module ppe_tile_tb;
 
   function automatic bit [63:0] random_desc(int class_number);
     bit [63:0] desc;
-    desc = {rand32(rng_test), rand32(rng_test)};
+    desc = {rng_test.next(), rng_test.next()};
     desc[3:0] = 4'(class_number);
     return desc;
   endfunction
@@ -987,7 +981,7 @@ module ppe_tile_tb;
     window[8 * 12 +: 8] = 8'h08;
     window[8 * 13 +: 8] = 8'h00;
     window[8 * 14 +: 8] = 8'h45;
-    window[8 * 22 +: 8] = 8'(rand_range(rng_test, 2, 255));
+    window[8 * 22 +: 8] = 8'(rng_test.range(2, 255));
     send_header(window, random_desc(class_number));
   endfunction
 
@@ -1114,12 +1108,12 @@ module ppe_tile_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    rng_source = 64'(seed) * 64'd1000 + 64'd1;
-    rng_sink = 64'(seed) * 64'd1000 + 64'd2;
-    rng_lookup = 64'(seed) * 64'd1000 + 64'd3;
-    rng_lite = 64'(seed) * 64'd1000 + 64'd4;
-    rng_test = 64'(seed) * 64'd1000 + 64'd5;
-    lookup_seed = rand32(rng_test);
+    rng_source = new(64'(seed) * 64'd1000 + 64'd1);
+    rng_sink = new(64'(seed) * 64'd1000 + 64'd2);
+    rng_lookup = new(64'(seed) * 64'd1000 + 64'd3);
+    rng_lite = new(64'(seed) * 64'd1000 + 64'd4);
+    rng_test = new(64'(seed) * 64'd1000 + 64'd5);
+    lookup_seed = rng_test.next();
     case (test_name)
       "workload": test_workload();
       "uneven": test_uneven();

@@ -29,9 +29,9 @@
     bit [7:0] tag;
     longint due;
     for (int i = 0; i < count; i++) begin
-      tag = {2'(rand_range(rng_lookup, 0, engines - 1)), 4'(rand32(rng_lookup)), 2'(rand_range(rng_lookup, 0, 1))};
+      tag = {2'(rng_lookup.range(0, engines - 1)), 4'(rng_lookup.next()), 2'(rng_lookup.range(0, 1))};
       due = allocate(cycle + 4 + 2 * longint'(i));
-      response_at[due] = '{tag: tag, data: {4{rand32(rng_lookup)}}, answer: 1'b0};
+      response_at[due] = '{tag: tag, data: {4{rng_lookup.next()}}, answer: 1'b0};
     end
     wait_idle("after stale answers");
   endtask
@@ -71,11 +71,11 @@
 
   task automatic random_consts();
     for (int k = 0; k < 16; k++) begin
-      case (rand_range(rng_test, 0, 5))
-        0: set_const(k, 32'(rand_range(rng_test, 0, 40)));
-        1: set_const(k, 32'h8000_0000 | 32'(rand_range(rng_test, 0, 3)));
+      case (rng_test.range(0, 5))
+        0: set_const(k, 32'(rng_test.range(0, 40)));
+        1: set_const(k, 32'h8000_0000 | 32'(rng_test.range(0, 3)));
         2: set_const(k, 32'hFFFF_FFFF);
-        default: set_const(k, rand32(rng_test));
+        default: set_const(k, rng_test.next());
       endcase
     end
   endtask
@@ -140,7 +140,7 @@
     load_forwarding(0);
     load_program(0, workload_program(0));
     fixed_latency = 120;
-    for (int i = 0; i < 96 + 384 + 48; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 96 + 384 + 48; i++) send_forwarding(rng_test.range(0, 15));
     reg_write(A_CTRL, 1);
     measure(96, 384, "cycles_per_packet", 1);
   endtask
@@ -151,7 +151,7 @@
     load_forwarding(0);
     load_program(0, uneven_program(0));
     fixed_latency = 120;
-    for (int i = 0; i < 64 + 256 + 48; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 64 + 256 + 48; i++) send_forwarding(rng_test.range(0, 15));
     reg_write(A_CTRL, 1);
     measure(64, 256, "uneven_cycles_per_packet", 0);
   endtask
@@ -166,7 +166,7 @@
     lite_ready_percent = 70;
     random_consts();
     for (int p = 0; p < 6; p++) begin
-      bases[p] = 140 * p + rand_range(rng_test, 0, 60);
+      bases[p] = 140 * p + rng_test.range(0, 60);
       load_program(bases[p], random_program(rng_test, bases[p], 12));
     end
     load_program(900, ident_program(900));
@@ -179,7 +179,7 @@
     request_ready_percent = 60;
     stale_percent = 3;
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the first burst");
     check_counters("after the first burst");
     inject_idle_stale(6);
@@ -188,7 +188,7 @@
     pair_mode = 1;
     sink_percent = 25;
     request_ready_percent = 30;
-    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the second burst");
     check_counters("after the second burst");
 
@@ -196,7 +196,7 @@
     pair_mode = 0;
     source_gap_percent = 0;
     sink_mode = 1;
-    for (int i = 0; i < 100; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 100; i++) send_random(rng_test.range(0, 15));
     wait_cycles(3000);
     sink_mode = 0;
     sink_percent = 90;
@@ -261,13 +261,13 @@
     latency_max = 8;
     reg_write(A_CTRL, 1);
     check_costs();
-    for (int i = 0; i < 240; i++) send_random(rand_range(rng_test, 0, 14));
+    for (int i = 0; i < 240; i++) send_random(rng_test.range(0, 14));
 
     // code access to bank 0 while both engines fetch from it
     for (int i = 0; i < 6; i++) begin
       read_bundle(204, readback);
       if (readback !== model.code[204]) error("bundle 204 read back wrong while engines fetch it");
-      b = {rand32(rng_test), rand32(rng_test), rand32(rng_test), rand32(rng_test)};
+      b = {rng_test.next(), rng_test.next(), rng_test.next(), rng_test.next()};
       write_bundle(400 + 4 * i, b);
       read_bundle(400 + 4 * i, readback);
       if (readback !== b) error($sformatf("bundle %0d read back %032h, %032h written", 400 + 4 * i, readback, b));
@@ -319,15 +319,15 @@
     check_counters("after writes");
 
     // tables, masks and the two ignored address bits
-    for (int k = 0; k < 16; k++) set_dispatch(k, rand_range(rng_test, 0, 1023));
-    for (int k = 0; k < 16; k++) set_const(k, rand32(rng_test));
+    for (int k = 0; k < 16; k++) set_dispatch(k, rng_test.range(0, 1023));
+    for (int k = 0; k < 16; k++) set_const(k, rng_test.next());
     for (int k = 0; k < 16; k++) reg_expect(a_dispatch(k), 32'(model.dispatch[k]), '1, $sformatf("DISPATCH[%0d]", k));
     for (int k = 0; k < 16; k++) reg_expect(a_const(k), model.consts[k], '1, $sformatf("CONST[%0d]", k));
     reg_write(a_dispatch(15), '1);
     model.dispatch[15] = 10'h3FF;
     reg_expect(a_dispatch(15), 32'h3FF, '1, "DISPATCH[15] after writing FFFFFFFF");
     reg_expect(a_const(3) | 16'd2, model.consts[3], '1, "CONST[3] at offset +2");
-    data = rand32(rng_test);
+    data = rng_test.next();
     reg_write(a_const(5) | 16'd1, data);
     model.consts[5] = data;
     reg_expect(a_const(5), data, '1, "CONST[5] after a write at offset +1");
@@ -346,14 +346,14 @@
 
     // code window: staged words, word 3 writes the bundle
     for (int i = 0; i < 4; i++) begin
-      b = {rand32(rng_test), rand32(rng_test), rand32(rng_test), rand32(rng_test)};
+      b = {rng_test.next(), rng_test.next(), rng_test.next(), rng_test.next()};
       write_bundle(600 + i, b);
     end
     for (int i = 0; i < 4; i++) begin
       read_bundle(600 + i, readback);
       if (readback !== model.code[600 + i]) error($sformatf("bundle %0d read back %032h, %032h written", 600 + i, readback, model.code[600 + i]));
     end
-    for (int w = 0; w < 4; w++) words[w] = rand32(rng_test);
+    for (int w = 0; w < 4; w++) words[w] = rng_test.next();
     for (int w = 0; w < 3; w++) reg_write(a_code(601, w), words[w]);
     read_bundle(601, readback);
     if (readback !== model.code[601]) error("staging words changed bundle 601 before its word 3");
@@ -361,7 +361,7 @@
     model.code[602] = {words[3], words[2], words[1], words[0]};
     read_bundle(602, readback);
     if (readback !== model.code[602]) error($sformatf("bundle 602 reads %032h after word 3, %032h expected", readback, model.code[602]));
-    data = rand32(rng_test);
+    data = rng_test.next();
     reg_write(a_code(603, 3), data);
     model.code[603] = {data, words[2], words[1], words[0]};
     read_bundle(603, readback);
@@ -369,16 +369,16 @@
     reg_expect(a_code(601, 1), model.code[601][63:32], '1, "CODE[601][1]");
 
     // engines run from banks 0 and 1 while software uses the others
-    for (int k = 0; k < 12; k++) set_const(k, rand32(rng_test));
+    for (int k = 0; k < 12; k++) set_const(k, rng_test.next());
     load_program(0, bank01_program(0));
     for (int k = 0; k < 8; k++) set_dispatch(k, 0);
     source_gap_percent = 20;
     sink_percent = 70;
     request_ready_percent = 80;
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 260; i++) send_random(rand_range(rng_test, 0, 7));
+    for (int i = 0; i < 260; i++) send_random(rng_test.range(0, 7));
     for (int i = 0; i < 12; i++) begin
-      b = {rand32(rng_test), rand32(rng_test), rand32(rng_test), rand32(rng_test)};
+      b = {rng_test.next(), rng_test.next(), rng_test.next(), rng_test.next()};
       write_bundle(512 + 4 * i + 2 + i % 2, b);
       read_bundle(512 + 4 * i + 2 + i % 2, readback);
       if (readback !== b) error($sformatf("bundle %0d read back %032h while engines run, %032h written", 512 + 4 * i + 2 + i % 2, readback, b));
@@ -388,15 +388,15 @@
         read_counter_bounds(A_CNT_HDR_OUT, exp_hdr_out, "CNT_HDR_OUT");
       end
     end
-    for (int k = 12; k < 16; k++) set_const(k, rand32(rng_test));
-    for (int k = 8; k < 16; k++) set_dispatch(k, rand_range(rng_test, 0, 1023));
+    for (int k = 12; k < 16; k++) set_const(k, rng_test.next());
+    for (int k = 8; k < 16; k++) set_dispatch(k, rng_test.range(0, 1023));
     for (int k = 12; k < 16; k++) reg_expect(a_const(k), model.consts[k], '1, $sformatf("CONST[%0d] while engines run", k));
     for (int k = 8; k < 16; k++) reg_expect(a_dispatch(k), 32'(model.dispatch[k]), '1, $sformatf("DISPATCH[%0d] while engines run", k));
-    for (int i = 0; i < 4; i++) write_read_race(15, rand32(rng_test), 0);
+    for (int i = 0; i < 4; i++) write_read_race(15, rng_test.next(), 0);
 
     // the next access offered while a response is held back
     lite_ready_percent = 10;
-    for (int i = 0; i < 4; i++) write_read_race(13, rand32(rng_test), 2 + i);
+    for (int i = 0; i < 4; i++) write_read_race(13, rng_test.next(), 2 + i);
     lite_ready_percent = 60;
     read_bundle(9, readback);
     if (readback !== model.code[9]) error("bundle 9 read back wrong while engines fetch it");
@@ -404,10 +404,10 @@
     wait_idle("after the first code swap");
     check_counters("after the first code swap");
 
-    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 7));
+    for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 7));
     wait_headers_out(headers_out + 20);
     swap_bundle(29, bank01_last(0));
-    for (int i = 0; i < 4; i++) write_read_race(14, rand32(rng_test), 0);
+    for (int i = 0; i < 4; i++) write_read_race(14, rng_test.next(), 0);
   endtask
 
   // core reset alone, in mid-traffic
@@ -432,7 +432,7 @@
     stale_percent = 2;
     reg_write(A_HASH_SEED, 32'h0BAD_CAFE);
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 200; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 200; i++) send_forwarding(rng_test.range(0, 15));
 
     // cut a header at each port, with threads parked on lookups
     wait_headers_out(10);
@@ -472,10 +472,10 @@
     if (exp_frame_drop != 1) error($sformatf("%0d beats dropped after the cut header, 1 expected", exp_frame_drop));
 
     // a second reset inside the quiet period, lookups still queued
-    for (int i = 0; i < 40; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 40; i++) send_forwarding(rng_test.range(0, 15));
     wait_cycles(150);
     if (!in_quiet()) error("bench: the second reset missed the quiet period");
-    value = rand32(rng_test);
+    value = rng_test.next();
     fork
       pulse_core_reset(5);
       begin
@@ -488,7 +488,7 @@
     reg_write(A_CTRL, 1);
 
     // a third reset after the quiet period, threads parked
-    for (int i = 0; i < 80; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 80; i++) send_forwarding(rng_test.range(0, 15));
     while (in_quiet()) @(posedge clk);
     wait_cycles(200);
     wait_outstanding(12);
@@ -505,7 +505,7 @@
     read_bundle(800, readback);
     if (readback !== model.code[800]) error($sformatf("bundle 800 reads %032h after a core reset between staging and word 3", readback));
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 60; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 60; i++) send_forwarding(rng_test.range(0, 15));
     wait_idle("after the third reset");
     check_counters("after the third reset");
     inject_idle_stale(8);
@@ -528,13 +528,13 @@
     sink_percent = 80;
     request_ready_percent = 90;
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 300; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 300; i++) send_forwarding(rng_test.range(0, 15));
     wait_headers_out(10);
 
     for (int iteration = 0; iteration < 8; iteration++) begin
       kind = iteration % 4;
       old_value = model.consts[7];
-      new_value = rand32(rng_test);
+      new_value = rng_test.next();
       fork
         case (kind)
           0: lite_write(a_const(7), new_value, ok);
@@ -549,10 +549,10 @@
           default: lite_write(a_code(700, 3), new_value, ok);
         endcase
         begin
-          repeat (rand_range(rng_test, 1, 9)) @(posedge lite_clk);
+          repeat (rng_test.range(1, 9)) @(posedge lite_clk);
           @(negedge clk);
           lite_rst_n = 1'b0;
-          repeat (rand_range(rng_test, 4, 7)) @(posedge lite_clk);
+          repeat (rng_test.range(4, 7)) @(posedge lite_clk);
           @(negedge clk);
           lite_rst_n = 1'b1;
         end
@@ -620,7 +620,7 @@
     latency_min = 20;
     latency_max = 200;
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 200; i++) send_forwarding(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 200; i++) send_forwarding(rng_test.range(0, 15));
     wait_headers_out(20);
 
     // core reset: a header beat held valid, a lookup response and a write
@@ -648,7 +648,7 @@
     wait_lite_reset_end_edge();
     due = allocate(cycle + 2);
     response_at[due] = '{tag: bad_tag(), data: '0, answer: 1'b0};
-    data = rand32(rng_test);
+    data = rng_test.next();
     lite_write(a_const(7), data, ok, 1'b1);
     if (!ok) error("write in the first cycle after the lite reset did not complete");
     model.consts[7] = data;
@@ -692,7 +692,7 @@
     request_ready_percent = 70;
     source_gap_percent = 20;
     reg_write(A_CTRL, 1);
-    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the first burst");
     check_counters("after the first burst");
 
@@ -703,26 +703,26 @@
     source_gap_percent = 0;
     sink_percent = 100;
     request_ready_percent = 100;
-    for (int i = 0; i < 160; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 160; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the second burst");
 
     // a thread switch after every bundle
     load_program(640, switch_program(640));
     for (int k = 0; k < 16; k++) set_dispatch(k, (k < 12) ? 640 : bases[k % 10]);
-    for (int i = 0; i < 80; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 80; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the third burst");
     for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 10]);
 
     // answers in bursts of back-to-back cycles while headers arrive at full rate
     response_burst = 160;
-    for (int i = 0; i < 120; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the response bursts");
     response_burst = 0;
 
     // slow answers hold threads after DONE
     latency_min = 150;
     latency_max = 400;
-    for (int i = 0; i < 60; i++) send_random(rand_range(rng_test, 0, 15));
+    for (int i = 0; i < 60; i++) send_random(rng_test.range(0, 15));
   endtask
 
   // all 64 egress slots full
@@ -740,8 +740,8 @@
     reg_write(A_CTRL, 1);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 90; i++) begin
-        if (round == 0) send_random(rand_range(rng_test, 0, 7));
-        else send_forwarding(rand_range(rng_test, 8, 15));
+        if (round == 0) send_random(rng_test.range(0, 7));
+        else send_forwarding(rng_test.range(8, 15));
       end
       limit = cycle + 20000;
       while (!(in_tile == TILE_CAPACITY && cycle - last_in_edge > 400) && cycle < limit) @(posedge clk);
@@ -770,10 +770,10 @@
     reg_write(A_CTRL, 1);
 
     // a lone tlast beat, two in a row, a second beat without tlast, three beats
-    source_queue.push_back('{data: {8{rand32(rng_test)}}, user: random_desc(0), last: 1'b1});
+    source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
     send_random(0);
-    source_queue.push_back('{data: {8{rand32(rng_test)}}, user: random_desc(0), last: 1'b1});
-    source_queue.push_back('{data: {8{rand32(rng_test)}}, user: random_desc(0), last: 1'b1});
+    source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
+    source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
     window = random_window();
     source_queue.push_back('{data: window[255:0], user: random_desc(0), last: 1'b0});
     source_queue.push_back('{data: window[511:256], user: random_desc(0), last: 1'b0});
@@ -781,7 +781,7 @@
     window = random_window();
     source_queue.push_back('{data: window[255:0], user: random_desc(0), last: 1'b0});
     source_queue.push_back('{data: window[511:256], user: random_desc(0), last: 1'b0});
-    source_queue.push_back('{data: {8{rand32(rng_test)}}, user: random_desc(0), last: 1'b1});
+    source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
     send_random(0);
     wait_idle("after the framing sequence");
     if (exp_frame_drop != 4) error($sformatf("%0d beats dropped by framing, 4 expected", exp_frame_drop));
@@ -790,12 +790,12 @@
     // random beats
     source_gap_percent = 30;
     for (int i = 0; i < 150; i++) begin
-      if (chance(rng_test, 25)) begin
-        source_queue.push_back('{data: {8{rand32(rng_test)}}, user: random_desc(0), last: 1'b1});
+      if (rng_test.chance(25)) begin
+        source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
       end else begin
         window = random_window();
         source_queue.push_back('{data: window[255:0], user: random_desc(0), last: 1'b0});
-        source_queue.push_back('{data: window[511:256], user: random_desc(0), last: chance(rng_test, 80)});
+        source_queue.push_back('{data: window[511:256], user: random_desc(0), last: rng_test.chance(80)});
       end
     end
   endtask
