@@ -24,3 +24,10 @@ request port's readiness had the same fault; it passes with both fixed.
 
 No RTL changed. Gate simulation and the mutant draw, which repeat the bench,
 were run again after the fix (see the run table).
+
+The same fault left the bench's other draws constant (source gaps, lookup
+latencies, stale tags), since they passed the state the same way. Every draw
+now goes through a small random-stream class. All twelve runs pass in
+Verilator and in the four-state simulator, and the mutant draw catches 25 of
+30 over all modules (83.3%, against 80% before) and passes in control logic
+(``signoff run --only lock,design,bench,coverage,mutants``).
