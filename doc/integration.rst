@@ -60,7 +60,8 @@ changed. Each view is written under ``build/flow/``.
    * - netlist, without fillers
      - ``final/ppe_tile.v``, copied to ``views/``
      - ``final``
-   * - abstract, with the M7 reservation as obstructions
+   * - abstract, with the reserved M7 tracks free and the rest of M1 to M7
+       obstructed outside the pin cut-outs
      - ``views/ppe_tile.lef``
      - ``views``
    * - timing models at SS, TT and FF
@@ -253,8 +254,15 @@ vertical with tracks at x = 0.016 + 0.064 i um, and the chip's tracks are
 i = 192k to 192k + 63 for k = 0 to 18, in 19 groups of 4.096 um every
 12.288 um from the west edge, 1,216 tracks in all (33.6% of the M7 width by the
 floorplan log). The block keeps them free as routing blockages, and the
-abstract shows them as M7 obstructions. The chip must not route on the rest of
-M7 over the block, nor below it.
+abstract leaves them free.
+
+The abstract obstructs everything else that the chip must not use. On M7 it
+covers each open part between the groups over the full height. M1, M2, M3 and
+M6 are covered over the whole die. M4 and M5 are covered over the whole die
+except a cut-out around each signal pin of the layer, the pin bloated by 24 nm
+(the layer's minimum spacing), which is open to the die edge. The chip reaches
+a pin only on its own layer from outside the die. M8 and M9 hold the supply
+pins and the block's own straps.
 
 Supply and IR drop
 ------------------

@@ -728,13 +728,22 @@ integration notes, and the hash revision keeps them.
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals use M2 to M7. One third of the M7 tracks over the whole block is a
-routing blockage reserved for the chip's lookup bus, and it appears as an
-obstruction in the LEF abstract. M7 is vertical at a pitch of 64 nm. The
-blockage takes the first 64 tracks of every group of 192, so 4.096 um of every
+Signals use M2 to M7. The requirements allow M1 as well, but the plan keeps
+signal wires off it, and the floorplan check fails any M1 wire or patch on a
+signal net while it passes the router's vias that start on M1 at cell pins.
+One third of the M7 tracks over the whole block is a routing blockage reserved
+for the chip's lookup bus. M7 is vertical at a pitch of 64 nm. The blockage
+takes the first 64 tracks of every group of 192, so 4.096 um of every
 12.288 um, 33.6% of the M7 width (floorplan log). Of the 3,618 M7 tracks across
 231.552 um about 1,216 are the chip's. The window, extract and rewrite logic is
 kept compact so that its wiring stays on M2 to M6. M8 and M9 carry power only.
+
+The LEF abstract leaves the reserved M7 groups free and obstructs the open M7
+between them. M1, M2, M3 and M6 are obstructed over the whole die. M4 and M5
+are obstructed over the whole die except a cut-out around each signal pin of
+the layer, the pin bloated by the layer's minimum spacing (24 nm) from the
+kit's technology LEF, so the chip reaches the pins from the die edge only. M8
+and M9 carry the supply pins and the tile's own straps as obstructions.
 
 Power grid
 ~~~~~~~~~~

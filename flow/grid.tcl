@@ -37,7 +37,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default cut pitch breaks the V6 and V8 spacing rules
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# each stack's M7 pad must be at most 0.64 um wide and no multiple of 64 nm.
+# Six columns of single cuts at 0.114 um make it 0.602 um, where the kit's
+# wide V6 bars need a 0.34 um pitch and leave room for two columns only.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 6 \
+  -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid

@@ -11,7 +11,10 @@ import layout_files
 ASPECT = 1.6
 CHANNEL = 15.0
 CHAINS = 16
+# the requirements allow signals on M1 to M7, and the plan keeps signal wires on
+# M2 to M7, so M1 may carry only the bottom of a via at a cell pin
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+PIN_ACCESS_LAYER = "M1"
 RESERVED_M7 = 1.0 / 3.0
 FLUSH = 0.5
 SETTINGS = ["utilization", "aspect", "channel", "macro_halo", "signal_layers", "pin_order", "pin_edges",
@@ -174,6 +177,11 @@ def main():
                             + layout_files.tcl_list(settings.get("macro_lefs", "")))
         macros = layout_files.read_lefs(lefs)
         design = layout_files.read_def(args.def_file, layout_files.read_sites(lefs), nets=True)
+        via_layers = layout_files.read_via_layers(lefs)
+        via_layers.update(design.vias)
+        unknown = sorted(via for via in design.placed_vias if via not in via_layers)
+        if unknown:
+            raise layout_files.CannotRun(f"no definition for the vias {', '.join(unknown[:5])}")
         chains = read_chains(args.chains)
         share, cell_area, core_area, macro_area, cells = layout_files.utilization(design, macros)
     except (layout_files.CannotRun, OSError, KeyError, ValueError, IndexError) as error:
@@ -306,11 +314,26 @@ def main():
     report.item(abs(blocked / die_area - RESERVED_M7) <= 0.01,
                 f"M7 reserved for the lookup bus: {100 * blocked / die_area:.1f}% of the die, a third planned")
     wired = set()
-    for _, layers in design.nets.values():
+    stray = {}
+    for net, (_, layers) in design.nets.items():
         wired.update(layers)
-    stray = sorted(layer for layer in wired if layer.startswith("M") and layer not in SIGNAL_LAYERS)
-    report.item(not stray, f"signal wiring: {', '.join(sorted(wired)) or 'none yet'}"
-                           f"{'; outside M2-M7: ' + ', '.join(stray) if stray else ''}")
+        for layer in layers:
+            if re.fullmatch(r"M\d+", layer) and layer not in SIGNAL_LAYERS:
+                stray.setdefault(f"{layer} wire or patch", net)
+    pin_access = 0
+    for via, (count, net) in design.placed_vias.items():
+        metals = sorted((layer for layer in via_layers[via] if re.fullmatch(r"M\d+", layer)),
+                        key=lambda layer: int(layer[1:]))
+        for layer in metals:
+            if layer == PIN_ACCESS_LAYER and layer == metals[0]:
+                pin_access += count
+            elif layer not in SIGNAL_LAYERS:
+                stray.setdefault(f"{layer} of {via}", net)
+    for what, net in sorted(stray.items())[:10]:
+        print(f"       {what} in net {net}")
+    wires = f"wires on {', '.join(sorted(wired))}" if wired else "no wires yet"
+    report.item(not stray, f"signal wiring: {wires}, {pin_access} vias up from {PIN_ACCESS_LAYER}"
+                           f"{'; outside M2-M7: ' + ', '.join(sorted(stray)) if stray else ''}")
 
     print("scan")
     check_chains(report, design, macros, chains)

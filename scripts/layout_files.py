@@ -85,6 +85,8 @@ class Design:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.vias = {}
+        self.placed_vias = {}
 
     def um(self, value):
         return value / self.units
@@ -120,6 +122,63 @@ def points(statement):
         if token == "(":
             values.append(statement[index + 1:index + 3])
     return values
+
+
+def read_via_layers(paths):
+    """Layers of every fixed via of the LEFs."""
+    vias = {}
+    for path in paths:
+        via = None
+        for line in open_text(path):
+            words = line.replace(";", " ").split()
+            if len(words) < 2:
+                continue
+            if words[0] == "VIA" and via is None:
+                via = words[1]
+                vias[via] = set()
+            elif via and words[0] == "END" and words[1] == via:
+                via = None
+            elif via and words[0] == "LAYER":
+                vias[via].add(words[1])
+    return vias
+
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def wiring(statement):
+    """Layers that carry a wire segment or patch in one net's routing, and the names of the vias it places."""
+    layers = set()
+    vias = []
+    position = 0
+    while position < len(statement) - 1:
+        if statement[position] not in ("ROUTED", "FIXED", "COVER", "NEW"):
+            position += 1
+            continue
+        layer = statement[position + 1]
+        position += 2
+        points = 0
+        placed = 0
+        while position < len(statement) and statement[position] not in ("NEW", "+"):
+            token = statement[position]
+            if token == "(":
+                points += 1
+                position = statement.index(")", position) + 1
+            elif token == "RECT":
+                layers.add(layer)
+                position = statement.index(")", position) + 1
+            elif token in ("MASK", "STYLE", "TAPERRULE"):
+                position += 2
+            elif token in ("TAPER", "VIRTUAL") or token in ORIENTATIONS:
+                position += 1
+            else:
+                vias.append(token)
+                placed += 1
+                position += 1
+        # a lone point without a via is taken as a wire, so that it is not passed unseen
+        if points > 1 or (points == 1 and not placed):
+            layers.add(layer)
+    return layers, vias
 
 
 def read_def(path, sites=None, nets=False):
@@ -199,16 +258,23 @@ def read_def(path, sites=None, nets=False):
                 if token == "RECT":
                     x0, y0, x1, y1 = (int(statement[position + offset]) for offset in (2, 3, 6, 7))
                     design.blockages.append((kind, layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        elif section == "VIAS":
+            layers = set()
+            for position, token in enumerate(statement):
+                if token in ("RECT", "POLYGON") and statement[position - 1] == "+":
+                    layers.add(statement[position + 1])
+                elif token == "LAYERS":
+                    layers.update(statement[position + 1:position + 4])
+            design.vias[statement[1]] = layers
         elif section == "NETS" and nets:
             connections = []
             position = 2
             while position < len(statement) and statement[position] == "(":
                 connections.append((statement[position + 1], statement[position + 2]))
                 position += 4
-            layers = set()
-            for position, token in enumerate(statement):
-                if token in ("ROUTED", "NEW", "FIXED") and position + 1 < len(statement):
-                    layers.add(statement[position + 1])
+            layers, vias = wiring(statement)
+            for via in vias:
+                design.placed_vias.setdefault(via, [0, statement[1]])[0] += 1
             design.nets[statement[1]] = (connections, layers)
     if design.die is None:
         raise CannotRun(f"{path} has no DIEAREA")

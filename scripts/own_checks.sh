@@ -26,6 +26,7 @@ check reset_unknown python3 scripts/reset_xcheck.py --netlist $final.v
 check slvt_share python3 scripts/slvt_share.py $final.v
 check utilization python3 scripts/utilization.py --def $final.def --settings flow/settings.tcl
 check floorplan python3 scripts/floorplan_check.py --def $final.def --settings flow/settings.tcl --chains $chains
+check abstract python3 scripts/abstract_check.py --lef $flow/views/ppe_tile.lef --def $final.def --settings flow/settings.tcl
 check clock_targets env CLOCK_SPEF=$final.spef scripts/clock_report.sh $final.odb
 
 echo "own checks: $passed passed, $failed failed"
