@@ -197,6 +197,84 @@ is in the plan or the interface document, and no requirement was eased.
      - ``+test=core_reset`` (code write in flight at the reset, bundle read
        back).
 
+A second reading of the plan and the requirements gave rows S1 to S6. Each
+case was turned into a directed test or a check and run on the design. Where the
+design already held, it was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - serious
+     - A thread starts while context word 3 is still loading. Its first
+       bundle writes r24 and reads nothing from that word. If only reads
+       stalled, the late load would put the old r24 back over the new one.
+     - None needed. The operand check in d counts every word that a bundle
+       writes as well as every word it reads, and a load lands only on a word
+       that is not yet valid. Interface document, Engines and threads.
+     - ``+test=hazards`` (r24 written by the first bundle of a thread whose
+       word 3 is still loading). Bound assertions that no load lands on a
+       valid word and no bundle writes a word that is not valid run in every
+       run of ``make bench-engines``.
+   * - S2
+     - serious
+     - The views stage wrote the M7 routing blockages into the LEF abstract
+       as obstructions, so the chip router could use none of the tracks that
+       the tile leaves to the lookup bus.
+     - The abstract leaves the reserved M7 groups free and obstructs the rest
+       of M7, and M1 to M6 outside the pin access. Plan, Routing layers.
+     - ``scripts/abstract_check.py`` in the project's own checks, on the
+       abstract and the routed DEF.
+   * - S3
+     - serious
+     - With two engines a finished header frees its window long before its
+       egress slot. If the ingress stopped on free windows, header 64 would
+       take the slot of header 0 while header 0 waits on a slow lookup.
+     - None needed. The ingress counts headers from acceptance until their
+       second beat leaves the egress and stops at 64 for every engine count.
+       Interface document, Engines and threads.
+     - ``+test=egress_full`` with the first header's lookup held back, run
+       with one, two and three engines (``make bench-engines``).
+   * - S4
+     - major
+     - In the plan a result is visible to the bundle after next, so the value
+       that the next bundle reads depends on whether a bank conflict or a
+       stall falls between the two.
+     - None needed. The interface document gives every bundle the state left
+       by all earlier bundles of its thread, and the interlock enforces it, so
+       timing never changes a result. Interface document, Engines and threads.
+     - ``+test=conflict`` (dependent bundles at distance 1 with code accesses
+       to the same bank and across parks), also with two and three engines
+       fetching one bank.
+   * - S5
+     - serious
+     - A toggle handshake across the two clock domains sees a phantom request
+       or loses one when only one side is reset, depending on whether the
+       count of earlier accesses is odd or even.
+     - None needed. The crossing is a four-phase level handshake, and neither
+       reset clears the other side. Interface document, Resets.
+     - ``+test=lite_reset`` and ``+test=core_reset`` (each reset alone after
+       an odd and an even number of accesses, and a counter written before a
+       core reset).
+   * - S6
+     - serious
+     - A core reset between the two output beats leaves the receiver a lone
+       first beat. The old ingress rule took the next beat as the second beat
+       whatever its ``tlast``, which joined the lone beat to the next header
+       and dropped that header's second beat.
+     - A beat with ``tlast`` low always starts a new header and discards an
+       unfinished one, at every receiver. The ingress holds a header until
+       both beats are in. Interface document, Framing.
+     - ``+test=framing`` (first beat, then a whole header) and
+       ``+test=core_reset`` (the bench's receiver after a reset that cut the
+       egress).
+
 The following cases were worked through without a fault: the bundle fields
 (41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets
 and 6-bit sources), the register map within 16 address bits, a code write to a

@@ -115,9 +115,14 @@ processed them.
 Framing
 ~~~~~~~
 
-Both streams frame by ``tlast``. Expecting a first beat, the ingress drops a beat
-with ``tlast`` high and counts it in ``CNT_FRAME_DROP``. Expecting a second
-beat, it takes the next beat as the second beat whatever its ``tlast``.
+Both streams frame by ``tlast``, and the same rule holds for every receiver of
+either stream. A beat with ``tlast`` low always starts a new header, and the
+receiver discards any header that it holds unfinished. A beat with ``tlast``
+high ends the header that it holds, or is dropped when it holds none. The
+ingress counts each dropped beat and each discarded first beat in
+``CNT_FRAME_DROP``. It passes a header on to an engine only once both beats are
+in, so a discarded first beat leaves no trace in the engines, and the header
+that replaces it takes the same place in the output order.
 
 Lookup ports
 ------------
@@ -303,7 +308,7 @@ after power-up until written.
      - ``CNT_FRAME_DROP``
      - RW
      - 0
-     - beats dropped by the framing rule
+     - beats dropped and first beats discarded by the framing rule
    * - 0x001C
      - ``CNT_LKUP_REQ``
      - RW
@@ -396,7 +401,11 @@ Engines and threads
 Each engine runs 16 threads, and each thread processes one packet at a time and
 holds the next one. A header accepted at the ingress goes to any thread of any
 engine that has room; which one is free and is not visible outside, because the
-headers leave in arrival order. At most 64 headers are in the tile at once.
+headers leave in arrival order. At most 64 headers are in the tile at once,
+whatever the engine count. A header is in the tile from its second beat at the
+ingress until its second beat is taken at the egress, and it holds its place in
+the egress from the first to the last of these, even when its window is free
+long before.
 
 A thread starts a packet at ``DISPATCH[d]``, where d is the descriptor's dispatch
 class, with its 16 flags clear and its 32 registers zero. It runs bundles in
@@ -624,11 +633,13 @@ counted, because the lookup engine is not reset with the tile and may still
 answer requests from before the reset. Headers are accepted and processed, and
 their lookups wait in the queues.
 
-A header cut by a core reset between its beats: at the ingress, the second beat
-arrives when a first beat is expected; with ``tlast`` high it is dropped and
-counted. At the egress, the tile raises ``hdr_out_tvalid`` only when both beats of
-a header are staged, so a reset can leave the receiver a first beat with no
-second beat, and the next beat it gets is the first beat of a new header.
+A header cut by a core reset between its beats is lost, and only that header.
+At the ingress, the second beat arrives when a first beat is expected, so it is
+dropped and counted by the framing rule. At the egress, the tile raises
+``hdr_out_tvalid`` only when both beats of a header are staged, so a reset can
+leave the receiver a first beat with no second beat. The next beat that the
+receiver gets is the first beat of a new header, with ``tlast`` low, and by the
+framing rule the receiver discards the unfinished header.
 
 An AXI4-Lite reset (``lite_rst_n``) alone:
 
@@ -639,6 +650,15 @@ An AXI4-Lite reset (``lite_rst_n``) alone:
   discarded;
 * the port accepts a new access only after the core domain has finished such an
   access, which can take a few cycles after the reset ends.
+
+The port passes an access to the core domain as a request level that stays high
+until the core raises its answer, and the core drops its answer only when the
+request falls. Neither reset clears the other side. A reset of either domain
+alone therefore never makes the core see an access that the master did not
+make, and never loses one that has reached the core domain, however many
+accesses came before it. A write that a core reset cuts before its answer may already
+have been done, and it is then done a second time after the reset with the same
+address and data.
 
 The first access after either reset is accepted when the port is ready, with no
 further wait required of the master.

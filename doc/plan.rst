@@ -98,8 +98,11 @@ Engine and instruction fetch
 Engine and ingress
 ~~~~~~~~~~~~~~~~~~
 
-A header goes to an engine as two transfers, first beat then second beat. The
-engine picks the thread and window itself.
+A header goes to an engine as two transfers, first beat then second beat, in
+consecutive cycles unless the engine holds the second back. The ingress offers
+a header only once both of its beats are in, so an engine never sees a header
+that the framing rule later discards. The engine picks the thread and window
+itself.
 
 .. list-table::
    :header-rows: 1
@@ -1233,5 +1236,10 @@ synthesized netlist (check ``equiv``). The outline is frozen with it:
      - 142.560
 
 A later RTL change needs a reason from a report, a review row or a failing
-test. The open bench fault of the random runs is in the simulation of the
-bench, so it does not reopen the RTL unless a failing test shows otherwise.
+test. One such change was made after the first sign-off. Review row S6 showed
+that the ingress joined a lone first beat to the next header, so the ingress
+now holds each header until both beats are in and replaces a first beat that
+is followed by another beat with ``tlast`` low. That added 256 flops for the
+second beat and raised the synthesized count from 46,231 to 46,899 cells. The
+outline stays frozen (``core_rows`` and ``core_sites`` in the flow settings),
+which puts the floorplan's estimate at 46.6% instead of 46.0%.

@@ -102,12 +102,18 @@ for {set rows [expr {$estimate - 4}]} {$rows <= $estimate + 4} {incr rows 2} {
   if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $rows $sites] }
 }
 lassign $best -> rows sites
+set least_width 0
 if {[llength $engines] == 1} {
   set least_width [expr {$ingress_strip + 3 * $memory_width + $column_width + 2 * $channel}]
   while {$sites * $site_width < $least_width + $site_width} {
     incr rows 2
     set sites [expr {round(($aspect * ($rows * $row_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
   }
+}
+if {[info exists core_rows]} {
+  if {$core_sites * $site_width < $least_width + $site_width} { error "floorplan: the frozen outline is too narrow" }
+  set rows $core_rows
+  set sites $core_sites
 }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]

@@ -35,10 +35,15 @@ set utilization 0.46
 # cell area that placement and repair add to the scan netlist, as measured
 set placement_growth 0.05
 set aspect 1.6
+# outline frozen with the RTL, from the first synthesis at the target
+# utilization (die 231.552 x 144.720 um); the flow-hash revision keeps it
+set core_rows 528
+set core_sites 4248
 set core_margin 1.08
 set channel 15.0
 set ingress_strip 15.0
 set macro_halo 2.0
+set pin_mouth_width 3.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_layers M2-M7

@@ -32,22 +32,25 @@ module ppe_ingress #(
   logic ready;
   logic take;
   logic first_beat;
+  logic replace_beat;
   logic second_beat;
   logic drop_beat;
   logic expect_second;
+  logic complete;
+  logic first_sent;
   logic next_expect_second;
+  logic next_complete;
   logic [6:0] slots_used;
   logic [6:0] next_slots_used;
   logic slot_room;
   logic [5:0] next_slot;
-  logic pin_full;
-  logic next_pin_full;
-  logic pin_second;
+  logic first_clk;
+  logic second_clk;
+  logic [255:0] first_data;
+  logic [63:0] first_user;
+  logic [255:0] second_data;
+  logic [5:0] held_slot;
   logic pin_drain;
-  logic pin_clk;
-  logic [255:0] pin_data;
-  logic [63:0] pin_user;
-  logic [5:0] pin_slot;
   logic [ENGINES-1:0] room;
   logic [ENGINES-1:0] slice_full;
   logic [ENGINES-1:0] slice_load;
@@ -55,31 +58,51 @@ module ppe_ingress #(
   logic [ENGINE_BITS-1:0] destination;
   logic [ENGINE_BITS-1:0] choice;
   logic pin_offer;
+  logic [255:0] offer_data;
 
-  // pin stage, one beat at most, so ready comes from a register
+  // ready comes from a register
   assign hdr_in_tready = ready && !rst;
   assign take = hdr_in_tvalid && hdr_in_tready;
   assign first_beat = take && !expect_second && !hdr_in_tlast;
   assign drop_beat = take && !expect_second && hdr_in_tlast;
-  assign second_beat = take && expect_second;
+  assign replace_beat = take && expect_second && !hdr_in_tlast;
+  assign second_beat = take && expect_second && hdr_in_tlast;
 
-  ppe_clock_gate u_pin_gate (
+  // header held until both beats are in
+  // A beat with tlast low while a first beat waits replaces that beat, which
+  // keeps its egress slot, so a header cut at its sender never reaches an
+  // engine and never joins the next one.
+  ppe_clock_gate u_first_gate (
     .clk(clk),
-    .enable(take),
+    .enable(first_beat || replace_beat),
     .test_enable(scan_en),
-    .gated_clk(pin_clk)
+    .gated_clk(first_clk)
   );
 
-  always_ff @(posedge pin_clk) begin
-    pin_data <= hdr_in_tdata;
-    pin_user <= hdr_in_tuser;
-    pin_slot <= next_slot;
+  always_ff @(posedge first_clk) begin
+    first_data <= hdr_in_tdata;
+    first_user <= hdr_in_tuser;
+  end
+
+  ppe_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_beat),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk)
+    second_data <= hdr_in_tdata;
+
+  always_ff @(posedge clk) begin
+    if (first_beat)
+      held_slot <= next_slot;
   end
 
   // framing, egress slots and the header count
   assign next_expect_second = first_beat || (expect_second && !second_beat);
+  assign next_complete = second_beat || (complete && !(pin_drain && first_sent));
   assign next_slots_used = slots_used + 7'(first_beat) - 7'(slot_free);
-  assign next_pin_full = first_beat || second_beat || (pin_full && !pin_drain);
 
   // fewer than SLOTS headers after this cycle, without an adder behind the input port
   assign slot_room = slots_used < 7'(SLOTS - 1)
@@ -90,23 +113,23 @@ module ppe_ingress #(
     if (rst) begin
       ready <= 1'b0;
       expect_second <= 1'b0;
+      complete <= 1'b0;
+      first_sent <= 1'b0;
       slots_used <= '0;
       next_slot <= '0;
-      pin_full <= 1'b0;
-      pin_second <= 1'b0;
       event_hdr_in <= 1'b0;
       event_frame_drop <= 1'b0;
     end else begin
-      ready <= run && !next_pin_full && (next_expect_second || (slot_room && room != '0));
+      ready <= run && (next_expect_second || (!next_complete && slot_room && room != '0));
       expect_second <= next_expect_second;
+      complete <= next_complete;
+      if (pin_drain)
+        first_sent <= !first_sent;
       slots_used <= next_slots_used;
       if (first_beat)
         next_slot <= next_slot + 6'd1;
-      pin_full <= next_pin_full;
-      if (first_beat || second_beat)
-        pin_second <= second_beat;
       event_hdr_in <= second_beat;
-      event_frame_drop <= drop_beat;
+      event_frame_drop <= drop_beat || replace_beat;
     end
   end
 
@@ -130,29 +153,30 @@ module ppe_ingress #(
     end
   end
 
-  // the engine is picked as a first beat enters the pin stage and picked again only while
-  // that engine has no room, so a beat offered to an engine stays offered; the second beat
+  // the engine is picked as a first beat comes in and picked again only while that
+  // engine has no room, so a beat offered to an engine stays offered; the second beat
   // follows the first
-  assign pin_offer = pin_full && (pin_second || room[destination]);
+  assign pin_offer = complete && (first_sent || room[destination]);
+  assign offer_data = first_sent ? second_data : first_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_engine <= ENGINE_BITS'(ENGINES - 1);
       destination <= '0;
     end else begin
-      if (first_beat || (pin_full && !pin_second && !room[destination]))
+      if (first_beat || (complete && !first_sent && !room[destination]))
         destination <= choice;
-      if (pin_drain && !pin_second)
+      if (pin_drain && !first_sent)
         last_engine <= destination;
     end
   end
 
-  // engine 0 sits beside the west pins and is fed from the pin stage
+  // engine 0 sits beside the west pins and is fed from the held beats
   assign hdr_valid[0] = pin_offer && destination == '0;
-  assign hdr_last[0] = pin_second;
-  assign hdr_data[255:0] = pin_data;
-  assign hdr_desc[63:0] = pin_user;
-  assign hdr_slot[5:0] = pin_slot;
+  assign hdr_last[0] = first_sent;
+  assign hdr_data[255:0] = offer_data;
+  assign hdr_desc[63:0] = first_user;
+  assign hdr_slot[5:0] = held_slot;
   assign slice_full[0] = 1'b0;
   assign slice_load[0] = 1'b0;
 
@@ -181,10 +205,10 @@ module ppe_ingress #(
     );
 
     always_ff @(posedge slice_clk) begin
-      slice_last <= pin_second;
-      slice_data <= pin_data;
-      slice_desc <= pin_user;
-      slice_slot <= pin_slot;
+      slice_last <= first_sent;
+      slice_data <= offer_data;
+      slice_desc <= first_user;
+      slice_slot <= held_slot;
     end
 
     always_ff @(posedge clk) begin
