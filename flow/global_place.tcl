@@ -3,6 +3,35 @@ source [file join [file dirname [info script]] settings.tcl]
 read_stage scan
 check_constraints $build/global_place/check_setup.rpt
 
+# pin mouths of the memories
+# every memory has its pins on one edge, and the first route overflowed M2 to
+# M4 there by one track where cells crowded the halo; a soft blockage beyond
+# the halo keeps the placer's cells back and leaves the router room to fan the
+# pins out, while taps and the legalizer may still use it
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    lappend pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  if {$mean - [$box xMin] < [$box xMax] - $mean} {
+    set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set region [list [expr {$edge - $pin_mouth_width}] $bottom $edge $top]
+  } else {
+    set edge [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set region [list $edge $bottom [expr {$edge + $pin_mouth_width}] $top]
+  }
+  create_blockage -region $region -soft
+}
+
 # timing-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
