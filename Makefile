@@ -211,3 +211,32 @@ clean-flow:
 # the README's picture, scaled from the final layout picture
 readme-picture: $(FINAL).png
 	convert $< -resize 640x -colors 32 doc/ppe_tile.png
+
+# the bench with the bound assertions in Verilator: every run at the default
+# engine count, and four runs each at two and three engines
+BENCH_BUILD ?= build/bench
+BENCH_JSON = $(PYTHON_EXE) -c "import json, sys; d = json.load(open('design.json')); print(sys.argv[1].join($(1)))"
+BENCH_SOURCES = $(shell $(call BENCH_JSON,d['files']) ' ') $(wildcard models/*.sv) \
+  $(shell $(call BENCH_JSON,d['bench']['files']) ' ') tb/ppe_tile_assertions.sv
+BENCH_RUNS_1 = $(shell $(call BENCH_JSON,d['bench']['plusargs']) ,)
+BENCH_RUNS_N = +test=egress_full,+test=workload,+test=random +seed=1,+test=conflict
+
+.PHONY: bench-engines
+bench-engines:
+	@for engines in 1 2 3; do \
+	  out=$(BENCH_BUILD)/engines_$$engines; \
+	  mkdir -p $$out; \
+	  echo "bench with $$engines engines in $$out"; \
+	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itb --top-module ppe_tile_tb \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "-DTILE_PARAMETERS=.ENGINES($$engines)" \
+	    --Mdir $$out/obj $(BENCH_SOURCES) -o ppe_tile_tb > $$out/build.log 2>&1 \
+	    || { tail -20 $$out/build.log; exit 1; }; \
+	  if [ $$engines -eq 1 ]; then runs='$(BENCH_RUNS_1)'; else runs='$(BENCH_RUNS_N)'; fi; \
+	  IFS=,; for run in $$runs; do \
+	    unset IFS; \
+	    log=$$out/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	    $$out/obj/ppe_tile_tb $$run +period_ns=1.176 > $$log 2>&1; \
+	    echo "  $$run: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	    grep -q '^BENCH PASS' $$log || exit 1; \
+	  done; \
+	done

@@ -1010,6 +1010,12 @@ package ppe_programs_pkg;
         p[3] = alu(p[3], 1, OP_ADD, 24, c(0), c(1));
         p[6] = lkup(p[6], 0);
       end
+      9, 10, 11: begin
+        p[3] = lkup(p[3], 1);
+        p[4] = lkwait(p[4], 0);
+        if (variant == 9) p[5] = alu(p[5], 1, OP_ADD, 22, res(0, 0), c(0));
+        if (variant == 10) p[5] = alu(p[5], 1, OP_ADD, 22, res(1, 0), c(0));
+      end
       default: ;
     endcase
     p[length - 1] = done(p[length - 1]);
@@ -1034,6 +1040,234 @@ package ppe_programs_pkg;
       p.push_back(b);
     end
     return p;
+  endfunction
+
+  // Registers in all four context words, r24 to r31 last, then a segment of
+  // two bundles whose first writes r24 without reading word 3. A thread that
+  // resumes after another thread's short segment finds word 3 still loading.
+  function automatic program_t late_word_program(int base);
+    program_t p;
+    bundle_t b;
+
+    // segment 1: every word written
+    b = '0;
+    b = extract(b, 0, 1, OFF_SEQUENCE);
+    b = extract(b, 1, 9, 13);
+    b = alu(b, 0, OP_XOR, 17, SRC_DESC_LO, c(9));
+    b = alu(b, 1, OP_ADD, 25, SRC_DESC_HI, c(1));
+    p.push_back(b);
+    b = '0;
+    b = extract(b, 0, 26, 100);
+    b = extract(b, 1, 27, 230);
+    b = alu(b, 0, OP_ADD, 28, 1, c(2));
+    b = alu(b, 1, OP_XOR, 29, 9, c(3));
+    p.push_back(b);
+    b = '0;
+    b = extract(b, 0, 30, 333);
+    b = alu(b, 0, OP_SUB, 31, 17, c(4));
+    b = alu(b, 1, OP_OR, 24, 25, c(5));
+    b = lkwait(b, 0);
+    p.push_back(b);
+
+    // segment 2: r24 written first, then read with the saved r25 and r26
+    b = '0;
+    b = alu(b, 0, OP_ADD, 24, 1, c(6));
+    b = extract(b, 0, 3, 40);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 2, 24, 25);
+    b = alu(b, 1, OP_ADD, 10, 26, 24);
+    b = rewrite(b, 4'b1111, 0, 24);
+    b = lkwait(b, 1);
+    p.push_back(b);
+
+    // segment 3: r24 written by an extract first, then all of word 3 read
+    b = '0;
+    b = extract(b, 0, 24, 200);
+    b = alu(b, 0, OP_XOR, 4, res(0, 0), 3);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 5, 24, 27);
+    b = alu(b, 1, OP_ADD, 11, 28, 29);
+    b = rewrite(b, 4'b1111, 1, 30);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_SUB, 6, 31, 25);
+    b = alu(b, 1, OP_OR, 12, 26, res(1, 2));
+    b = rewrite(b, 4'b1111, 2, 24);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 7, 5, 11);
+    b = rewrite(b, 4'b1111, 3, 2);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 8, 6, 12);
+    b = rewrite(b, 4'b1111, 4, 10);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 5, 7);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 6, 8);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 7, 4);
+    b = done(b);
+    p.push_back(b);
+    return p;
+  endfunction
+
+  // Only r8 to r15 are written before the park, so context word 1 is the one
+  // word that has to be loaded when the thread comes back.
+  function automatic program_t word1_program(int base);
+    program_t p;
+    bundle_t b;
+    b = '0;
+    b = extract(b, 0, 9, OFF_SEQUENCE);
+    b = extract(b, 1, 10, 77);
+    b = alu(b, 0, OP_XOR, 12, SRC_DESC_LO, c(9));
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_ADD, 15, 9, c(1));
+    b = wait_all(b);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 8, 9);
+    b = alu(b, 0, OP_XOR, 13, 12, 15);
+    b = alu(b, 1, OP_OR, 11, 0, 23);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 9, 13);
+    b = alu(b, 0, OP_ADD, 14, 10, 11);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 10, 14);
+    b = done(b);
+    p.push_back(b);
+    return p;
+  endfunction
+
+  // Bundle i of a program written with bundle numbers as targets goes to
+  // base + spread * i. With a spread above 1 every bundle lies in the bank of
+  // the first and jumps to the next, and a bundle that goes on at target 0
+  // finds a jump to the next one there.
+  function automatic program_t spread_out(program_t logical, int base, int spread);
+    program_t p;
+    bundle_t b;
+    int at;
+    for (int i = 0; i < spread * (logical.size() - 1) + 2; i++) p.push_back('0);
+    foreach (logical[i]) begin
+      b = logical[i];
+      at = spread * i;
+      case (b.br_op)
+        BR_JUMP: b.target1 = 10'(base + spread * int'(b.target1));
+        BR_SEL: begin
+          b.target1 = 10'(base + spread * int'(b.target1));
+          b.target2 = 10'(base + spread * int'(b.target2));
+          b.target3 = 10'(base + spread * int'(b.target3));
+        end
+        BR_NEXT: if (spread > 1 && i + 1 < logical.size()) b = jump(b, base + spread * (i + 1));
+        default: ;
+      endcase
+      if (spread > 1 && b.br_op inside {BR_SEL, BR_LKUP, BR_LKWAIT, BR_WAIT}) p[at + 1] = jump('0, base + spread * (i + 1));
+      p[at] = b;
+    end
+    return p;
+  endfunction
+
+  // Dependent bundles at distance 1 through registers, descriptor, window and
+  // flags, and the same across two parks
+  function automatic program_t visibility_program(int base, int spread);
+    program_t p;
+    bundle_t b;
+    b = '0;
+    b = extract(b, 0, 1, OFF_SEQUENCE);
+    b = extract(b, 1, 2, 37);
+    b = alu(b, 0, OP_ADD, 3, SRC_DESC_LO, c(0));
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 4, 3, 1);
+    b = alu(b, 1, OP_SUB, 5, 2, c(1));
+    b = rewrite(b, 4'b0011, 16, 1);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_ADD, 6, SRC_DESC_LO, 4);
+    b = rewrite(b, 4'b1111, 3, 5);
+    p.push_back(b);
+    b = '0;
+    b = extract(b, 0, 7, 100);
+    b = alu(b, 0, OP_CNE, 2, 6, c(2));
+    b = alu(b, 1, OP_CLT, 3, 4, 5);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_ADD, 8, 7, c(7));
+    b = rewrite(b, 4'b1111, 17, 6);
+    b = sel(b, 3, 2, 6, 7, 8);
+    p.push_back(b);
+
+    // 5 to 8: one for each choice of flags 3 and 2
+    for (int k = 0; k < 4; k++) begin
+      b = '0;
+      b = rewrite(b, 4'b1111, 10, c(3 + k));
+      if (k < 3) b = jump(b, 9);
+      p.push_back(b);
+    end
+
+    b = '0;
+    b = alu(b, 0, OP_XOR, 9, SRC_DESC_HI, 8);
+    b = alu(b, 1, OP_ADD, 24, 1, 8);
+    b = rewrite(b, 4'b1111, 4, 8);
+    p.push_back(b);
+    b = '0;
+    b = extract(b, 0, 10, 136);
+    b = alu(b, 0, OP_CGE, 5, 9, c(8));
+    b = alu(b, 1, OP_XOR, 25, 24, c(9));
+    b = rewrite(b, 4'b1111, 6, 9);
+    b = lkwait(b, 0);
+    p.push_back(b);
+
+    // 11: the state that the parking bundle left
+    b = '0;
+    b = extract(b, 0, 12, 204);
+    b = alu(b, 0, OP_ADD, 11, 10, res(0, 1));
+    b = alu(b, 1, OP_SUB, 13, 25, 9);
+    b = sel(b, 5, 5, 13, 13, 13);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 11, c(10));
+    b = jump(b, 14);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 11, c(11));
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 14, 12, 11);
+    b = alu(b, 1, OP_CTST, 7, 13, c(12));
+    b = rewrite(b, 4'b1111, 17, 13);
+    b = lkwait(b, 1);
+    p.push_back(b);
+
+    // 15: the state that the second parking bundle left
+    b = '0;
+    b = alu(b, 0, OP_ADD, 15, SRC_DESC_HI, 14);
+    b = sel(b, 7, 7, 17, 17, 17);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 12, 15);
+    b = jump(b, 18);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 12, 14);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 13, 12);
+    b = alu(b, 0, OP_XOR, 16, 15, res(1, 0));
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 14, 16);
+    b = done(b);
+    p.push_back(b);
+    return spread_out(p, base, spread);
   endfunction
 
 endpackage

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// parameters of the design, for example -DTILE_PARAMETERS=.ENGINES(2)
+`ifndef TILE_PARAMETERS
+`define TILE_PARAMETERS
+`endif
+
 module ppe_tile_tb;
   import ppe_tb_pkg::*;
   import ppe_model_pkg::*;
@@ -67,7 +72,7 @@ module ppe_tile_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  ppe_tile dut (.*);
+  ppe_tile #(`TILE_PARAMETERS) dut (.*);
 
   // run settings
   string test_name = "workload";
@@ -134,6 +139,7 @@ module ppe_tile_tb;
   longint reset_end_edge = -1000000;
   int core_resets = 0;
   bit run_allowed = 0;
+  int lite_completed = 0;
 
   int unsigned exp_hdr_in = 0;
   int unsigned exp_hdr_out = 0;
@@ -170,6 +176,8 @@ module ppe_tile_tb;
   int sink_budget = 0;
   random_stream rng_sink = new(64'd13);
   bit out_second = 0;
+  bit out_cut = 0;
+  int out_discarded = 0;
   bit [255:0] out_first_data = '0;
   bit [63:0] out_first_user = '0;
   bit out_wait = 0;
@@ -198,6 +206,7 @@ module ppe_tile_tb;
   bit request_wait = 0;
   bit [159:0] request_last = '0;
   int requests_taken = 0;
+  int hold_oldest = 0;
 
   initial begin
     foreach (out_valid[i]) out_valid[i] = 0;
@@ -342,10 +351,11 @@ module ppe_tile_tb;
     in_core_reset = 1;
     checks_on = 1;
     core_resets++;
+    lite_completed = 0;
     expected.delete();
     late.delete();
     in_second = 0;
-    out_second = 0;
+    if (out_second) out_cut = 1;
     out_wait = 0;
     request_wait = 0;
     in_tile = 0;
@@ -439,21 +449,21 @@ module ppe_tile_tb;
   function automatic void monitor_ingress();
     if (!(hdr_in_tvalid === 1'b1 && hdr_in_tready === 1'b1)) return;
     last_in_edge = cycle;
-    if (!in_second) begin
-      if (hdr_in_tlast) begin
-        exp_frame_drop++;
-      end else begin
-        if (!run_allowed) error("first beat accepted while CTRL.RUN is 0");
-        in_first_data = hdr_in_tdata;
-        in_first_user = hdr_in_tuser;
-        in_second = 1;
-        in_tile++;
-        if (in_tile > TILE_CAPACITY) error($sformatf("%0d headers in the tile", in_tile));
-      end
+    if (!hdr_in_tlast) begin
+      // a first beat discards one still waiting for its second beat
+      if (!run_allowed) error("first beat accepted while CTRL.RUN is 0");
+      if (in_second) exp_frame_drop++;
+      in_first_data = hdr_in_tdata;
+      in_first_user = hdr_in_tuser;
+      in_second = 1;
+    end else if (!in_second) begin
+      exp_frame_drop++;
     end else begin
       in_second = 0;
       exp_hdr_in++;
       headers_in++;
+      in_tile++;
+      if (in_tile > TILE_CAPACITY) error($sformatf("%0d headers in the tile", in_tile));
       accept_header({hdr_in_tdata, in_first_data}, in_first_user);
       if (verbose) $display("cycle %0d: header %0d in, class %0d", cycle, arrivals - 1, in_first_user[3:0]);
     end
@@ -482,6 +492,11 @@ module ppe_tile_tb;
       held_since[tag] = cycle;
     end else begin
       due = allocate(cycle + longint'(latency()));
+      if (hold_oldest > 0 && expected.size() > 0 && expected[0].issued.size() > 0 && expected[0].issued[0]
+          && expected[0].keys[0] == key && expected[0].key_slots[0] == tag[0]) begin
+        due = allocate(cycle + longint'(hold_oldest));
+        hold_oldest = 0;
+      end
       response_at[due] = '{tag: tag, data: lookup_data(key, lookup_seed), answer: 1'b1};
     end
   endfunction
@@ -515,15 +530,24 @@ module ppe_tile_tb;
                      || hdr_out_tuser !== out_last_user || hdr_out_tlast !== out_last_last)) begin
       error("hdr_out beat changed before it was taken");
     end
+    // the receiver frames by tlast like the ingress, and only a core reset
+    // may leave it a header without its second beat
     if (hdr_out_tvalid === 1'b1 && hdr_out_tready === 1'b1) begin
       last_out_edge = cycle;
-      if (!out_second) begin
-        if (hdr_out_tlast !== 1'b0) error("first beat of a header has tlast high");
+      if (hdr_out_tlast !== 1'b1) begin
+        if (out_second) begin
+          if (out_cut) out_discarded++;
+          else error("first beat of a header while the last one has no second beat");
+        end
+        out_cut = 0;
         out_first_data = hdr_out_tdata;
         out_first_user = hdr_out_tuser;
         out_second = 1;
+      end else if (!out_second || out_cut) begin
+        error(out_cut ? "first beat after a core reset has tlast high" : "beat with tlast high and no first beat");
+        out_second = 0;
+        out_cut = 0;
       end else begin
-        if (hdr_out_tlast !== 1'b1) error("second beat of a header has tlast low");
         if (hdr_out_tuser !== 64'd0) error($sformatf("tuser %016h on a second beat, zero expected", hdr_out_tuser));
         out_second = 0;
         exp_hdr_out++;
@@ -729,6 +753,7 @@ module ppe_tile_tb;
         in_lite_reset = 1;
         lite_checks_on = 1;
         lite_resets++;
+        lite_completed = 0;
         pending_aw = 0;
         pending_w = 0;
         pending_ar = 0;
@@ -754,6 +779,7 @@ module ppe_tile_tb;
           if (s_axil_bready && pending_aw > 0 && pending_w > 0) begin
             pending_aw--;
             pending_w--;
+            lite_completed++;
           end
         end
         if (r_wait && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== r_last)) error("read response changed before it was taken");
@@ -761,7 +787,10 @@ module ppe_tile_tb;
           if (!r_wait && pending_ar == 0) error("read response with no read accepted");
           if (s_axil_rresp !== 2'b00) error($sformatf("rresp %0d, OKAY expected", s_axil_rresp));
           if ($isunknown(s_axil_rdata)) error("rdata unknown");
-          if (s_axil_rready && pending_ar > 0) pending_ar--;
+          if (s_axil_rready && pending_ar > 0) begin
+            pending_ar--;
+            lite_completed++;
+          end
         end
         b_wait = s_axil_bvalid === 1'b1 && !s_axil_bready;
         b_last = s_axil_bresp;
@@ -1000,7 +1029,7 @@ module ppe_tile_tb;
   task automatic wait_idle(input string when);
     longint limit;
     limit = cycle + 40000;
-    while (source_queue.size() > 0 || source_valid || expected.size() > 0 || late.size() > 0 || in_second || out_second || lookups_busy()) begin
+    while (source_queue.size() > 0 || source_valid || expected.size() > 0 || late.size() > 0 || in_second || (out_second && !out_cut) || lookups_busy()) begin
       @(posedge clk);
       if (cycle > limit) begin
         error($sformatf("tile not idle %s: %0d beats to send, %0d headers expected", when, source_queue.size(), expected.size()));

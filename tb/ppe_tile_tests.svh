@@ -36,6 +36,52 @@
     wait_idle("after stale answers");
   endtask
 
+  // A counter written before a core reset, with an odd or even number of
+  // accesses completed since the last reset, must not be written again after it.
+  task automatic write_counter_before_reset(input bit odd);
+    bit [31:0] data;
+    reg_write(A_CNT_FRAME_DROP, 32'h1234);
+    exp_frame_drop = 32'h1234;
+    if (lite_completed % 2 != int'(odd)) reg_read(A_STATUS, data);
+  endtask
+
+  task automatic check_counter_after_reset();
+    bit [31:0] data;
+    reg_read(A_CNT_FRAME_DROP, data);
+    if (data === 32'h1234) error("CNT_FRAME_DROP written again after the core reset");
+    else if (data !== exp_frame_drop) error($sformatf("CNT_FRAME_DROP reads %08h after the core reset, %08h expected", data, exp_frame_drop));
+  endtask
+
+  // The pin falls right after the write is accepted, so the reset takes
+  // effect before the core domain can take the write.
+  task automatic write_across_core_reset(input bit [15:0] address, input bit [31:0] value);
+    bit address_done;
+    bit data_done;
+    @(negedge clk);
+    s_axil_awaddr = address;
+    s_axil_wdata = value;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge lite_clk);
+      if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1;
+      @(negedge clk);
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+    end
+    rst_n = 1'b0;
+    s_axil_bready = 1'b1;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    do @(posedge lite_clk); while (s_axil_bvalid !== 1'b1);
+    @(negedge clk);
+    s_axil_bready = 1'b0;
+    while (in_core_reset) @(posedge clk);
+  endtask
+
   // hold the source at a header boundary and hand back what it had not sent
   task automatic stop_source(output beat_t saved[$]);
     saved.delete();
@@ -224,6 +270,10 @@
     longint latency;
     string names[9];
     int costs[9];
+    int fixed;
+    longint parked;
+    longint slot0;
+    longint slot1;
     names = '{"", "JUMP to the next bundle", "SEL taken", "SEL to target 0", "register read at distance 1",
               "register read at distance 2", "descriptor read at distance 1", "key read at distance 1", "key read at distance 3"};
     costs = '{0, 3, 3, 0, 1, 0, 1, 1, 0};
@@ -239,12 +289,21 @@
       end
     end
     $display("bench: latency of a 12-bundle header %0d cycles", base);
+
+    fixed = fixed_latency;
+    fixed_latency = 20;
+    header_latency(12, 11, parked);
+    header_latency(12, 9, slot0);
+    header_latency(12, 10, slot1);
+    fixed_latency = fixed;
+    $display("bench: latency after a park %0d cycles, reading result slot 0 %0d, slot 1 %0d", parked, slot0, slot1);
   endtask
 
   // bank conflicts: both engines fetch from bank 0 in the same cycles
 
   task automatic test_conflict();
     int lengths[$];
+    int bases[5];
     bundle_t b;
     bundle_t readback;
     watchdog_limit = 150000;
@@ -256,11 +315,20 @@
     load_program(201, loop_program(201));
     lengths = '{12, 8, 4};
     load_program(300, segmented_program(rng_test, lengths));
-    for (int k = 0; k < 16; k++) set_dispatch(k, (k % 3 == 0) ? 100 : (k % 3 == 1) ? 201 : 300);
+    load_program(500, visibility_program(500, 1));
+    load_program(800, visibility_program(800, 4));
+    bases = '{100, 201, 300, 500, 800};
+    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 5]);
     latency_min = 1;
     latency_max = 8;
     reg_write(A_CTRL, 1);
     check_costs();
+
+    // parks with no other thread ready, so the same thread comes back
+    for (int i = 0; i < 4; i++) begin
+      send_random(3 + 5 * (i % 2));
+      wait_idle("after a lone header");
+    end
     for (int i = 0; i < 240; i++) send_random(rng_test.range(0, 14));
 
     // code access to bank 0 while both engines fetch from it
@@ -273,6 +341,8 @@
       if (readback !== b) error($sformatf("bundle %0d read back %032h, %032h written", 400 + 4 * i, readback, b));
       read_bundle(100 + 4 * i, readback);
       if (readback !== model.code[100 + 4 * i]) error($sformatf("bundle %0d read back wrong while engines fetch it", 100 + 4 * i));
+      read_bundle(800 + 12 * i, readback);
+      if (readback !== model.code[800 + 12 * i]) error($sformatf("bundle %0d read back wrong while engines fetch it", 800 + 12 * i));
     end
   endtask
 
@@ -438,6 +508,7 @@
     wait_headers_out(10);
     wait_outstanding(4);
     stop_source(saved);
+    while (in_tile > TILE_CAPACITY - 8) @(posedge clk);
     sink_mode = 1;
     while (!(hdr_out_tvalid === 1'b1 && !out_second)) @(posedge clk);
     sink_budget = 1;
@@ -475,6 +546,7 @@
     for (int i = 0; i < 40; i++) send_forwarding(rng_test.range(0, 15));
     wait_cycles(150);
     if (!in_quiet()) error("bench: the second reset missed the quiet period");
+    write_counter_before_reset(1);
     value = rng_test.next();
     fork
       pulse_core_reset(5);
@@ -483,9 +555,15 @@
         reg_write(a_const(7), value);
       end
     join
+    check_counter_after_reset();
     model.consts[7] = value;
     reg_expect(a_const(7), value, '1, "CONST[7] written across the core reset");
     reg_write(A_CTRL, 1);
+
+    // the header cut at the egress is the only one lost, no header leaves
+    // during the quiet periods
+    wait_headers_out(headers_out + 1);
+    if (out_discarded != 1) error($sformatf("the receiver discarded %0d headers after the cut at the egress, 1 expected", out_discarded));
 
     // a third reset after the quiet period, threads parked
     for (int i = 0; i < 80; i++) send_forwarding(rng_test.range(0, 15));
@@ -493,6 +571,7 @@
     wait_cycles(200);
     wait_outstanding(12);
     for (int w = 0; w < 3; w++) reg_write(a_code(801, w), 32'hC0DE_0000 + 32'(w));
+    write_counter_before_reset(0);
     fork
       pulse_core_reset(8);
       begin
@@ -500,15 +579,39 @@
         reg_expect(a_const(3), model.consts[3], '1, "CONST[3] read across the core reset");
       end
     join
+    check_counter_after_reset();
     reg_write(a_code(800, 3), 32'hC0DE_0003);
     model.code[800] = 128'hC0DE_0003_C0DE_0002_C0DE_0001_C0DE_0000;
     read_bundle(800, readback);
     if (readback !== model.code[800]) error($sformatf("bundle 800 reads %032h after a core reset between staging and word 3", readback));
     reg_write(A_CTRL, 1);
     for (int i = 0; i < 60; i++) send_forwarding(rng_test.range(0, 15));
+
+    // scan mode takes both resets from their pins, which stay high
+    wait_headers_out(headers_out + 4);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_cycles(40);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    reg_expect(A_CTRL, 1, '1, "CTRL after scan mode");
     wait_idle("after the third reset");
     check_counters("after the third reset");
     inject_idle_stale(8);
+
+    // a write accepted and not yet answered when a core reset begins is done
+    // once, after the reset
+    for (int odd = 0; odd < 2; odd++) begin
+      if (lite_completed % 2 != odd) reg_read(A_STATUS, data);
+      value = 32'h0050_0000 + 32'(odd);
+      write_across_core_reset(A_CNT_HDR_OUT, value);
+      exp_hdr_out = value;
+      reg_expect(A_CNT_HDR_OUT, value, '1, "CNT_HDR_OUT written across a core reset");
+      reg_write(A_CTRL, 1);
+      for (int i = 0; i < 10; i++) send_forwarding(rng_test.range(0, 15));
+      wait_idle("after a write across a core reset");
+      check_counters("after a write across a core reset");
+    end
   endtask
 
   // axi4-lite reset alone, in mid-access and mid-traffic
@@ -589,6 +692,24 @@
       reg_expect(a_const(3), model.consts[3], '1, "CONST[3] after the lite reset");
       reg_expect(a_dispatch(5), 32'(model.dispatch[5]), '1, "DISPATCH[5] after the lite reset");
     end
+
+    // resets with no access open, after an odd and an even number of
+    // accesses: a counter written before must keep counting from its value
+    wait_idle("before the idle lite resets");
+    for (int odd = 0; odd < 2; odd++) begin
+      new_value = 32'h4000_0000 + 32'(odd);
+      reg_write(A_CNT_HDR_IN, new_value);
+      exp_hdr_in = new_value;
+      for (int i = 0; i < 6; i++) send_forwarding(rng_test.range(0, 15));
+      wait_idle("before an idle lite reset");
+      if (lite_completed % 2 != odd) reg_read(A_STATUS, data);
+      pulse_lite_reset(5);
+      reg_read(A_CNT_HDR_IN, data);
+      if (data === new_value) error("CNT_HDR_IN written again by the lite reset");
+      else if (data !== exp_hdr_in) error($sformatf("CNT_HDR_IN reads %08h after an idle lite reset, %08h expected", data, exp_hdr_in));
+      reg_expect(a_const(3), model.consts[3], '1, "CONST[3] after an idle lite reset");
+      reg_expect(A_CTRL, 1, '1, "CTRL after an idle lite reset");
+    end
   endtask
 
   // an access in the first cycle after each reset ends
@@ -660,7 +781,7 @@
 
   task automatic test_hazards();
     bit [31:0] values[16];
-    int bases[10];
+    int bases[12];
     int lengths[$];
     watchdog_limit = 200000;
     bring_up();
@@ -668,7 +789,7 @@
                32'hCAFE_BABE, 32'h0BAD_F00D, 32'h1111_1111, 32'h0F0F_0F0F, 32'h0000_0000, 32'h7FFF_FFFF,
                32'h0000_0023, 32'h8000_0000, 32'h8000_0001, 32'hFFFF_FFFF};
     for (int k = 0; k < 16; k++) set_const(k, values[k]);
-    bases = '{100, 200, 300, 1019, 400, 450, 520, 540, 560, 600};
+    bases = '{100, 200, 300, 1019, 400, 450, 520, 540, 560, 600, 700, 720};
     load_program(100, dependency_program(100));
     load_program(200, priority_program(200));
     load_program(300, result_program(300));
@@ -677,6 +798,8 @@
     load_program(450, park_program(450));
     load_program(520, lookup_done_program(520));
     load_program(540, short_program(540));
+    load_program(700, late_word_program(700));
+    load_program(720, word1_program(720));
 
     // segments of one and two bundles, so a thread often starts before its
     // registers have landed
@@ -684,7 +807,7 @@
     load_program(560, segmented_program(rng_test, lengths));
     lengths = '{2, 1, 1, 2, 1, 1, 4};
     load_program(600, segmented_program(rng_test, lengths));
-    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 10]);
+    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 12]);
 
     // both lookups of a thread answered in consecutive cycles
     pair_mode = 1;
@@ -695,6 +818,12 @@
     for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the first burst");
     check_counters("after the first burst");
+
+    // one header at a time, so a parked thread comes back to an empty active set
+    for (int i = 0; i < 4; i++) begin
+      send_random((i % 2 == 0) ? 11 : 10);
+      wait_idle("after a lone header");
+    end
 
     // answers at the minimum latency, headers at full rate
     pair_mode = 0;
@@ -708,10 +837,16 @@
 
     // a thread switch after every bundle
     load_program(640, switch_program(640));
-    for (int k = 0; k < 16; k++) set_dispatch(k, (k < 12) ? 640 : bases[k % 10]);
+    for (int k = 0; k < 16; k++) set_dispatch(k, (k < 12) ? 640 : bases[k % 12]);
     for (int i = 0; i < 80; i++) send_random(rng_test.range(0, 15));
     wait_idle("after the third burst");
-    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 10]);
+    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 12]);
+
+    // short segments of other threads ahead of threads resuming with word 3 still loading
+    for (int k = 0; k < 16; k++) set_dispatch(k, (k < 10) ? 700 : bases[k % 12]);
+    for (int i = 0; i < 80; i++) send_random(rng_test.range(0, 15));
+    wait_idle("after the fourth burst");
+    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 12]);
 
     // answers in bursts of back-to-back cycles while headers arrive at full rate
     response_burst = 160;
@@ -730,7 +865,7 @@
   task automatic test_egress_full();
     bit [31:0] data;
     longint limit;
-    watchdog_limit = 120000;
+    watchdog_limit = 150000;
     bring_up();
     load_forwarding(0);
     load_program(0, short_program(0));
@@ -738,6 +873,26 @@
     for (int k = 8; k < 16; k++) set_dispatch(k, 40);
     sink_mode = 1;
     reg_write(A_CTRL, 1);
+
+    // the first header waits on a slow answer while the others finish behind it
+    fixed_latency = 20;
+    hold_oldest = 8000;
+    for (int i = 0; i < 80; i++) send_forwarding(rng_test.range(8, 15));
+    limit = cycle + 20000;
+    while (!(in_tile == TILE_CAPACITY && cycle - last_in_edge > 400) && cycle < limit) @(posedge clk);
+    if (in_tile != TILE_CAPACITY) error($sformatf("%0d headers in the tile behind a slow lookup, %0d expected", in_tile, TILE_CAPACITY));
+    if (hold_oldest != 0) error("bench: the first header made no lookup");
+    reg_read(A_STATUS, data);
+    if (data[14:8] !== 7'(TILE_CAPACITY)) error($sformatf("STATUS reads %0d headers behind a slow lookup", data[14:8]));
+    reg_expect(A_CNT_HDR_IN, TILE_CAPACITY, '1, "CNT_HDR_IN behind a slow lookup");
+    wait_cycles(1000);
+    if (headers_out != 0 || !lookups_busy()) error("bench: the slow answer came before the egress was checked");
+    sink_mode = 0;
+    sink_percent = 100;
+    wait_idle("after the slow lookup");
+    fixed_latency = 0;
+    sink_mode = 1;
+
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 90; i++) begin
         if (round == 0) send_random(rng_test.range(0, 7));
@@ -762,6 +917,7 @@
 
   task automatic test_framing();
     bit [511:0] window;
+    bit [31:0] data;
     watchdog_limit = 100000;
     bring_up();
     load_forwarding(0);
@@ -769,7 +925,9 @@
     sink_percent = 70;
     reg_write(A_CTRL, 1);
 
-    // a lone tlast beat, two in a row, a second beat without tlast, three beats
+    // A lone tlast beat, two in a row, two beats without tlast before a
+    // header, three beats. The drops and headers are counted from the framing
+    // rule by hand: 6 and 4.
     source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
     send_random(0);
     source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
@@ -784,8 +942,24 @@
     source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
     send_random(0);
     wait_idle("after the framing sequence");
-    if (exp_frame_drop != 4) error($sformatf("%0d beats dropped by framing, 4 expected", exp_frame_drop));
+    if (exp_frame_drop != 6) error($sformatf("%0d beats dropped by framing, 6 expected", exp_frame_drop));
+    if (headers_out != 4) error($sformatf("%0d headers out of the framing sequence, 4 expected", headers_out));
     check_counters("after the framing sequence");
+
+    // a first beat left alone for a while, then a whole header: only the header
+    // goes through, in the first beat's place
+    window = random_window();
+    source_queue.push_back('{data: window[255:0], user: random_desc(0), last: 1'b0});
+    while (!in_second) @(posedge clk);
+    wait_cycles(60);
+    reg_read(A_STATUS, data);
+    if (data[14:8] !== 7'd0) error($sformatf("STATUS reads %0d headers with a first beat waiting", data[14:8]));
+    send_random(0);
+    send_random(0);
+    wait_idle("after the discarded first beat");
+    if (exp_frame_drop != 7) error($sformatf("%0d beats dropped after the discarded first beat, 7 expected", exp_frame_drop));
+    if (headers_out != 6) error($sformatf("%0d headers out after the discarded first beat, 6 expected", headers_out));
+    check_counters("after the discarded first beat");
 
     // random beats
     source_gap_percent = 30;
