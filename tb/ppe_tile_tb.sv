@@ -193,6 +193,7 @@ module ppe_tile_tb;
   int latency_max = 0;
   int stale_percent = 0;
   bit pair_mode = 0;
+  bit hold_answers = 0;
   random_stream rng_lookup = new(64'd17);
   bit [31:0] lookup_seed = 32'h1234_5678;
   bit out_valid[256];
@@ -487,7 +488,7 @@ module ppe_tile_tb;
     out_valid[tag] = 1;
     out_key[tag] = key;
     out_edge[tag] = cycle;
-    if (pair_mode) begin
+    if (pair_mode || hold_answers) begin
       held_tags.push_back(tag);
       held_since[tag] = cycle;
     end else begin

@@ -36,6 +36,57 @@
     wait_idle("after stale answers");
   endtask
 
+  // Held answers go out two cycles apart. Threads with tag bit 3 set are
+  // answered first on first_slot, while the threads with that bit clear still
+  // wait on the same slot. Each answer on first_slot is followed by a duplicate
+  // with other data while its thread still waits on the other slot, so the
+  // duplicate must be dropped.
+  task automatic release_in_order(input bit first_slot);
+    bit held[256];
+    bit [7:0] bases[$];
+    bit [7:0] order[$];
+    bit answers[$];
+    longint due;
+
+    foreach (held[t]) held[t] = 0;
+    foreach (held_tags[i]) held[held_tags[i]] = 1;
+    for (int t = 0; t < 256; t += 2) begin
+      if (held[t] && held[t + 1]) bases.push_back(8'(t));
+      else if (held[t] || held[t + 1]) order.push_back(8'(held[t] ? t : t + 1));
+    end
+    foreach (order[i]) answers.push_back(1'b1);
+
+    for (int group = 1; group >= 0; group--) begin
+      foreach (bases[i]) begin
+        if (bases[i][3] != 1'(group)) continue;
+        order.push_back(bases[i] | 8'(first_slot));
+        answers.push_back(1'b1);
+      end
+      foreach (bases[i]) begin
+        if (bases[i][3] != 1'(group)) continue;
+        order.push_back(bases[i] | 8'(first_slot));
+        answers.push_back(1'b0);
+      end
+    end
+    for (int group = 1; group >= 0; group--) begin
+      foreach (bases[i]) begin
+        if (bases[i][3] != 1'(group)) continue;
+        order.push_back(bases[i] | 8'(!first_slot));
+        answers.push_back(1'b1);
+      end
+    end
+
+    held_tags.delete();
+    due = cycle + 2;
+    foreach (order[i]) begin
+      due = allocate(due);
+      response_at[due] = '{tag: order[i],
+                           data: answers[i] ? lookup_data(out_key[order[i]], lookup_seed) : {4{rng_lookup.next()}},
+                           answer: answers[i]};
+      due += 2;
+    end
+  endtask
+
   // A counter written before a core reset, with an odd or even number of
   // accesses completed since the last reset, must not be written again after it.
   task automatic write_counter_before_reset(input bit odd);
@@ -865,6 +916,9 @@
   task automatic test_egress_full();
     bit [31:0] data;
     longint limit;
+    int capacity;
+    int batch;
+    int requests;
     watchdog_limit = 150000;
     bring_up();
     load_forwarding(0);
@@ -911,6 +965,39 @@
       sink_mode = 1;
     end
     sink_mode = 0;
+
+    // every answer held: an engine holds two headers a thread and takes no more
+    load_program(100, dual_program(100));
+    for (int k = 0; k < 8; k++) set_dispatch(k, 100);
+    sink_percent = 100;
+    hold_answers = 1;
+    capacity = (32 * engines < TILE_CAPACITY) ? 32 * engines : TILE_CAPACITY;
+    for (int i = 0; i < capacity + 8; i++) send_random(rng_test.range(0, 7));
+    limit = cycle + 20000;
+    while (!(in_tile == capacity && cycle - last_in_edge > 400) && cycle < limit) @(posedge clk);
+    if (in_tile != capacity) error($sformatf("%0d headers in the tile with every answer held, %0d expected", in_tile, capacity));
+    reg_read(A_STATUS, data);
+    if (data[14:8] !== 7'(capacity)) error($sformatf("STATUS reads %0d headers with every answer held", data[14:8]));
+    reg_expect(A_CNT_HDR_IN, exp_hdr_in, '1, "CNT_HDR_IN with every answer held");
+    if (engines <= 2 && held_tags.size() != 32 * engines) begin
+      error($sformatf("%0d lookups requested with every answer held, %0d expected", held_tags.size(), 32 * engines));
+    end
+
+    // answers released batch by batch once the requests stop
+    limit = cycle + 30000;
+    batch = 0;
+    while ((expected.size() > 0 || source_queue.size() > 0) && cycle < limit) begin
+      requests = requests_taken;
+      wait_cycles(300);
+      if (requests_taken != requests || held_tags.size() == 0) continue;
+      release_in_order(batch % 2 == 1);
+      batch++;
+    end
+    if (expected.size() > 0) error($sformatf("%0d headers left after every held answer was released", expected.size()));
+    hold_answers = 0;
+    wait_idle("after the held answers");
+    check_counters("after the held answers");
+    for (int k = 0; k < 8; k++) set_dispatch(k, 0);
   endtask
 
   // framing by tlast
