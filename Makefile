@@ -197,13 +197,38 @@ model:
 
 # whole sign-off from the sources: layout to GDS with the ECO round and views,
 # then the sign-off command and the project's own checks
+SIGNOFF_CONFIG ?= signoff/ppe_tile.toml
+SIGNOFF_PICTURE ?= readme-picture
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views readme-picture
+	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
 	scripts/own_checks.sh $(FLOW_BUILD); own=$$?; \
-	signoff run signoff/ppe_tile.toml --record; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	test $$own -eq 0 && test $$status -eq 0
+
+# flow-hash revision
+# the patch in eco/ is applied to a copy of the RTL, and the same flow runs in
+# a folder of its own with the same outline and pins; make hash-STAGE runs
+# any target above for it, such as hash-final or hash-signoff
+HASH_BUILD := build/hash
+HASH_RTL = $(patsubst rtl/%,$(HASH_BUILD)/src/rtl/%,$(RTL_FILES))
+$(HASH_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) eco/hash.patch,)
+
+$(HASH_BUILD)/src/applied: $(HASH_BUILD)/src/inputs.sha
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -s -d $(@D) < eco/hash.patch
+	touch $@
+
+.PHONY: hash-rtl
+hash-rtl: $(HASH_BUILD)/src/applied
+
+hash-%: hash-rtl
+	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_BUILD) RTL_FILES="$(HASH_RTL)" \
+	  SIGNOFF_CONFIG=signoff/ppe_tile_hash.toml SIGNOFF_PICTURE=picture $*
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

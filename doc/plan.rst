@@ -564,9 +564,9 @@ placement and repair the standard cells cover 9,079 um2 of the 19,304 um2 left
 beside the macros, 47.0% (``scripts/utilization.py``, First placement run
 record).
 
-The hash revision adds about 8% of cells. On the scan netlist that is about
-680 um2, which gives about 50% in the same outline, the utilization the
-requirement gives for that revision.
+The hash revision was planned at about 8% more cells, about 680 um2 on the
+scan netlist, which would give about 50% in the same outline. As built it adds
+far less (section Flow-hash revision).
 
 The core height of 142.56 um rules out the two-engine arrangement. A stack of
 three 64x256 memories is 140.4 um tall, and a macro that is not flush with a
@@ -1207,6 +1207,52 @@ alone.
      - ``build/flow/RUNS.txt``, C3
 
 The whole critical loop runs through SLVT cells in the placed design.
+
+Flow-hash revision
+------------------
+
+The flow-hash revision is the base RTL with the patch ``eco/hash.patch``, which
+``make hash-rtl`` applies to a copy under ``build/hash/src/rtl``. ``make
+hash-STAGE`` runs any stage of the base flow on that copy in ``build/hash``,
+with the same scripts and settings, so the floorplan script rebuilds the frozen
+outline, the macro places, the pins in their order and the power grid exactly
+as in the base revision. The sign-off configuration of the revision,
+``signoff/ppe_tile_hash.toml``, includes the same limits and holds the final
+layout's outline, pins and pin order to the base revision's final DEF.
+
+The patch touches four modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``ppe_csr``
+     - ``HASH_SEED`` becomes a register, reset to 0xFFFFFFFF and writable, one
+       copy an engine like the constant table; ``FEATURES`` reads 1
+   * - ``ppe_tile``
+     - the seed copies go to the engines
+   * - ``ppe_engine``
+     - a bundle with op 15 in slot 0 reads both slots' operands, needs the
+       destination's context word, and slot 1 neither writes nor sets a flag
+   * - ``ppe_datapath``
+     - the CRC-32 of {a0, b0, a1, b1} from the seed in the x stage, written to
+       the slot 0 destination
+
+The CRC is linear, so each result bit is the exclusive OR of a fixed subset of
+the 160 input bits (128 message bits and the 32 seed bits). The subsets are
+worked out at elaboration by stepping the polynomial register 128 times on
+bit masks, and each result bit is one reduction of the masked input, which
+synthesis builds as a balanced tree. The first form of the patch stepped the
+register in a loop over the data, and synthesis kept a chain that missed the
+clock by 237 ps in its own estimate. The hash sits in the x stage beside the
+adder and is not on the branch loop, because it sets no flag.
+
+Synthesis of the revision gives 47,652 cells against 46,899 for the base (1.6%
+more) and 20,799 um2 against 20,692 um2 with the macros. The planned 8% was an
+estimate, and synthesis maps the 32 trees and the decoding into about 750
+cells. In the frozen outline the floorplan log reads 47.2% utilization against
+the requirement's about 50%. The cells are not padded to reach it.
 
 Hierarchy
 ---------
