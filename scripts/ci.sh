@@ -25,6 +25,13 @@ step() {
 # function checks on the RTL and bench
 step function signoff run signoff/ppe_tile.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
+# bench with its bound assertions at one, two and three engines
+step engines make bench-engines
+
+# flow-hash revision, function on its patched RTL
+step hash make hash-rtl
+step hash-function signoff run signoff/ppe_tile_hash.toml --only lock,design,bench --out build/signoff/ci-hash
+
 # flow through global placement, scan stitch and equivalence
 step flow make flow-ci
 
