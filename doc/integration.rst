@@ -81,6 +81,11 @@ changed. Each view is written under ``build/flow/``.
      - ``place/scan_chains.txt``
      - ``global_place``
 
+The flow-hash revision's views are built the same way by ``make hash-views``
+and stand under ``build/hash/`` with the same names. Its outline, pins and pin
+order are those of the base revision, which its sign-off run checks against the
+base revision's final DEF, so both abstracts fit one array slot.
+
 The kit has one set of extraction rules, so the three parasitic files come
 from one extraction. The macros have a typical Liberty view only, which serves
 every corner, so every model figure that rests on a macro is an estimate.

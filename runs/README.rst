@@ -64,3 +64,48 @@ over the core less the macros.
      - n/a
      - n/a
      - `Random runs in the Verilator build <bench_random.rst>`_
+   * - abstract and grid
+     - tt views of route 1, floorplan with the new grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - M7.W.2 0 on the grid alone (kit deck)
+     - n/a
+     - `M7 abstract and supply stacks <abstract_grid.rst>`_
+   * - route 2
+     - routed, ECO round, GDS and views
+     - +91.2
+     - 0
+     - +8.1 (FF)
+     - 5 edges one track over the reserve
+     - 0 router markers
+     - 53.4%
+     - `Second route <route_2.rst>`_
+   * - clock study
+     - clock tree, eleven trials, one taken to global route
+     - +101.2 to +119.0
+     - 0
+     - +6.3 to +10.0 (FF)
+     - n/a
+     - n/a
+     - 50.4% to 52.3% at the tree
+     - `Clock tree and hold study <clock_study.rst>`_
+   * - signoff 2 and 3
+     - full sign-off on route 2, run 3 ``SIGNOFF PASS``
+     - +100.7
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - 0 judged
+     - 53.4%
+     - `Second sign-off <signoff_2.rst>`_
+   * - flow-hash 1
+     - flow-hash revision routed, full sign-off ``SIGNOFF PASS``
+     - +129.4
+     - 0
+     - +6.6 (FF)
+     - 1 edge over the reserve
+     - 0 judged
+     - 53.9%
+     - `Flow-hash revision, first build <hash_1.rst>`_
