@@ -72,3 +72,8 @@ output_ns = [0.0, 1.180]
 figure = "engine_cycles_per_packet"
 value = "bench_cycles_per_packet * bench_engines"
 max = 32.0
+
+# outline from the base utilization, frozen with the RTL: die 231.552 x 144.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 33510.3
