@@ -230,12 +230,28 @@ hash-%: hash-rtl
 	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_BUILD) RTL_FILES="$(HASH_RTL)" \
 	  SIGNOFF_CONFIG=signoff/ppe_tile_hash.toml SIGNOFF_PICTURE=picture $*
 
+# pin order of the two revisions
+# the files are read and never built here, so a missing one fails the check
+PIN_ORDER_BASE ?= build/flow/views/ppe_tile.pins.csv
+PIN_ORDER_HASH ?= $(HASH_BUILD)/views/ppe_tile.pins.csv
+.PHONY: pin-order-check
+pin-order-check:
+	$(PYTHON_EXE) scripts/pin_order_check.py $(PIN_ORDER_BASE) $(PIN_ORDER_HASH)
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
-# the README's picture, scaled from the final layout picture
-readme-picture: $(FINAL).png
-	convert $< -resize 640x -colors 32 doc/ppe_tile.png
+# the README's picture: the final layout without wires, drawn at three times
+# the README's width and shrunk, so that the cells blend into their density
+README_PICTURE_WIDTH := 900
+$(FINAL)_readme.png: $(FINAL).def flow/readme_picture.tcl flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
+	  openroad -no_init -gui -exit flow/readme_picture.tcl > $(@D)/readme_picture.log 2>&1
+	test -s $@
+
+readme-picture: $(FINAL)_readme.png
+	convert $< -scale $(README_PICTURE_WIDTH)x -colors 64 doc/ppe_tile.png
 
 # the bench with the bound assertions in Verilator: every run at the default
 # engine count, and four runs each at two and three engines
