@@ -74,9 +74,10 @@ $(FLOW_BUILD)/place/ppe_tile.def: $(FLOW_BUILD)/place/inputs.sha
 
 place: $(FLOW_BUILD)/place/ppe_tile.def
 
-# clock tree, memory clocks, lite_clk balance and repair at both corners
+# clock tree, memory clocks, lite_clk balance, scan chains by leaf net and
+# repair at both corners
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_COMMON) flow/cts.tcl flow/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/corner_timing.tcl,)
 
 $(FLOW_BUILD)/cts/ppe_tile.def: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_layout,flow/cts.tcl,$(@D)/cts.log)

@@ -256,6 +256,12 @@ foreach port [lmap term [$block getBTerms] { $term getName }] {
 detailed_placement
 check_placement -verbose
 
+# scan chains by leaf net
+source $project/flow/scan_restitch.tcl
+scan_restitch $scan_chain_count $scan_lite_chain $build/place/scan_chains.txt $build/cts/scan_chains.txt \
+  [restitch_first_stages $scan_reset_ports]
+detailed_placement
+
 # timing repair on the built tree
 # the port budgets count from the mean register arrival, so the constraints
 # are read again now that the tree exists
@@ -267,9 +273,7 @@ estimate_parasitics -placement
 report_corner_timing $reports
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
-set_dont_use $hold_cells
+repair_hold $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

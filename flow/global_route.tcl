@@ -37,9 +37,7 @@ global_route -start_incremental
 # long nets, so slew keeps a margin
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
-set_dont_use $hold_cells
+repair_hold $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -97,6 +97,11 @@ set m9_width 1.6
 # placement
 set place_density 0.60
 
+# scan
+set scan_chain_count 16
+set scan_lite_chain 15
+set scan_reset_ports {rst_n lite_rst_n}
+
 # timing
 set asynchronous_inputs {rst_n lite_rst_n}
 
@@ -199,6 +204,37 @@ proc keep_reference_registers {} {
     set_dont_touch $register
     puts "reference: [get_name $clock] ports count from [get_full_name [lindex $words $at+1]]"
   }
+}
+
+# hold repair
+# Repair buffers keep their size while hold is repaired, since the repair
+# would otherwise turn a slew buffer into a delay cell too weak for its wire.
+# Slew and load behind the new delay cells are then repaired with buffers,
+# the delay cells held as they are.
+proc repair_hold {margin args} {
+  global hold_cells
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(load_slew|max_cap|max_length|wire|fanout|split|rebuffer)[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $hold_cells
+  foreach inst $held { $inst setDoNotTouch 0 }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_design
+  foreach inst $held { $inst setDoNotTouch 0 }
 }
 
 proc write_stage {stage} {

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 flow=${1:-build/flow}
 final=$flow/final/ppe_tile
-chains=$flow/place/scan_chains.txt
+chains=$flow/cts/scan_chains.txt
 passed=0
 failed=0
 
@@ -28,6 +28,25 @@ check utilization python3 scripts/utilization.py --def $final.def --settings flo
 check floorplan python3 scripts/floorplan_check.py --def $final.def --settings flow/settings.tcl --chains $chains
 check abstract python3 scripts/abstract_check.py --lef $flow/views/ppe_tile.lef --def $final.def --settings flow/settings.tcl
 check clock_targets env CLOCK_SPEF=$final.spef scripts/clock_report.sh $final.odb
+
+# bad cases
+# a bad case counts as passed only when its check rejects it with status 1,
+# because status 2 means that the check could not run
+rejects() {
+  local name=$1
+  shift
+  echo "=== $name"
+  "$@"
+  if [ $? -eq 1 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: rejected"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAIL, the bad case was not rejected"
+  fi
+}
+
+rejects pin_order_edited python3 scripts/pin_order_check.py tests/cases/pin_order/good.pins.csv tests/cases/pin_order/bad.pins.csv
 
 echo "own checks: $passed passed, $failed failed"
 test "$failed" -eq 0
