@@ -200,12 +200,13 @@ model:
 # then the sign-off command and the project's own checks
 SIGNOFF_CONFIG ?= signoff/ppe_tile.toml
 SIGNOFF_PICTURE ?= readme-picture
+SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
 	scripts/own_checks.sh $(FLOW_BUILD); own=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
 	test $$own -eq 0 && test $$status -eq 0
 
 # flow-hash revision
