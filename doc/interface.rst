@@ -350,6 +350,26 @@ after power-up until written.
 Every other offset reads 0 and ignores writes. The counters are 32 bits and
 wrap. A write to a counter sets it to the written value.
 
+Read timing of the counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of a register outside the code window returns the value that the
+register holds after one rising edge of ``clk``, the sampling edge. When no
+write address is waiting, a read whose address is accepted at ``lite_clk``
+edge n raises ``s_axil_rvalid`` at edge n+3, so the master first samples it
+high at edge n+4. Its sampling edge is the ``clk`` edge three core cycles
+after edge n, midway between ``lite_clk`` edges n+1 and n+2. In general, for
+a read that no core reset interrupts, the sampling edge lies three core
+cycles before the ``lite_clk`` edge that raises ``s_axil_rvalid``.
+
+An event happens at the ``clk`` edge at which its beat or request is taken at
+the port, or at which its lookup response is valid. A counter steps at the
+next ``clk`` edge. ``CNT_LKUP_RSP`` and ``CNT_RSP_DROP`` step one core cycle
+later, at the second edge after the response. A read whose address is
+accepted at edge n as above therefore counts every beat and request taken up
+to and including ``lite_clk`` edge n+1, and every response valid up to the
+``clk`` edge before ``lite_clk`` edge n+1.
+
 Code window
 ~~~~~~~~~~~
 

@@ -148,6 +148,12 @@ module ppe_tile_tb;
   int unsigned exp_lkup_rsp = 0;
   int unsigned exp_rsp_drop = 0;
 
+  // expected counts after each core edge, for reads under traffic
+  localparam int HISTORY = 16;
+  int unsigned count_history[HISTORY][6];
+  realtime core_edge_ns = -1.0;
+  int unsigned read_counts[6];
+
   int headers_out = 0;
   int headers_in = 0;
   int in_tile = 0;
@@ -688,6 +694,8 @@ module ppe_tile_tb;
       end
     end
     if (sink_mode == 2 && hdr_out_tvalid === 1'b1 && hdr_out_tready === 1'b1 && sink_budget > 0) sink_budget--;
+    count_history[int'(cycle % HISTORY)] = '{exp_hdr_in, exp_hdr_out, exp_frame_drop, exp_lkup_req, exp_lkup_rsp, exp_rsp_drop};
+    core_edge_ns = $realtime;
     if (cycle > watchdog_limit) begin
       $display("BENCH FAIL: watchdog at cycle %0d, %0d headers in, %0d out, %0d expected in the tile",
                cycle, headers_in, headers_out, expected.size());
@@ -743,6 +751,16 @@ module ppe_tile_tb;
   bit [33:0] r_last = '0;
   bit core_reset_lite_before = 0;
 
+  // A read takes the counters at the core edge five cycles before the
+  // lite_clk edge at which rvalid is first seen, and the counters lag the
+  // ports by one edge, two for lookup responses. The core monitor of this
+  // edge may not have run yet, hence the time check.
+  function automatic void take_read_counts();
+    longint seen;
+    seen = (core_edge_ns == $realtime) ? cycle : cycle + 1;
+    for (int i = 0; i < 6; i++) read_counts[i] = count_history[int'((seen - ((i >= 4) ? 7 : 6)) % HISTORY)][i];
+  endfunction
+
   always @(posedge lite_clk) begin
     bit lite_reset_cycle;
     bit core_reset_lite;
@@ -786,6 +804,7 @@ module ppe_tile_tb;
         if (r_wait && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== r_last)) error("read response changed before it was taken");
         if (s_axil_rvalid === 1'b1) begin
           if (!r_wait && pending_ar == 0) error("read response with no read accepted");
+          if (!r_wait) take_read_counts();
           if (s_axil_rresp !== 2'b00) error($sformatf("rresp %0d, OKAY expected", s_axil_rresp));
           if ($isunknown(s_axil_rdata)) error("rdata unknown");
           if (s_axil_rready && pending_ar > 0) begin

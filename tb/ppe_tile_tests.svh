@@ -177,12 +177,12 @@
     end
   endtask
 
-  task automatic read_counter_bounds(input bit [15:0] address, ref int unsigned count, input string name);
-    int unsigned low;
+  task automatic read_counter_exact(input bit [15:0] address, input string name);
     bit [31:0] data;
-    low = count;
+    int index;
+    index = int'(address - A_CNT_HDR_IN) / 4;
     reg_read(address, data);
-    if (data - low > count - low) error($sformatf("%s reads %0d while running, between %0d and %0d expected", name, data, low, count));
+    if (data !== read_counts[index]) error($sformatf("%s reads %0d under traffic, %0d expected", name, data, read_counts[index]));
   endtask
 
   // the word-3 write changes the bundle, so headers in flight may see either version
@@ -504,9 +504,10 @@
       read_bundle(512 + 4 * i + 2 + i % 2, readback);
       if (readback !== b) error($sformatf("bundle %0d read back %032h while engines run, %032h written", 512 + 4 * i + 2 + i % 2, readback, b));
       if (i % 4 == 0) begin
-        read_counter_bounds(A_CNT_HDR_IN, exp_hdr_in, "CNT_HDR_IN");
-        read_counter_bounds(A_CNT_LKUP_REQ, exp_lkup_req, "CNT_LKUP_REQ");
-        read_counter_bounds(A_CNT_HDR_OUT, exp_hdr_out, "CNT_HDR_OUT");
+        read_counter_exact(A_CNT_HDR_IN, "CNT_HDR_IN");
+        read_counter_exact(A_CNT_LKUP_REQ, "CNT_LKUP_REQ");
+        read_counter_exact(A_CNT_HDR_OUT, "CNT_HDR_OUT");
+        read_counter_exact(A_CNT_LKUP_RSP, "CNT_LKUP_RSP");
       end
     end
     for (int k = 12; k < 16; k++) set_const(k, rng_test.next());
@@ -524,6 +525,19 @@
     swap_bundle(29, bank01_last(1));
     wait_idle("after the first code swap");
     check_counters("after the first code swap");
+
+    // a lone tlast beat and a stale answer in every cycle, so two counters
+    // step at every core edge while they are read
+    stale_percent = 100;
+    for (int i = 0; i < 1000; i++) source_queue.push_back('{data: {8{rng_test.next()}}, user: random_desc(0), last: 1'b1});
+    for (int i = 0; i < 12; i++) begin
+      read_counter_exact(A_CNT_FRAME_DROP, "CNT_FRAME_DROP");
+      read_counter_exact(A_CNT_RSP_DROP, "CNT_RSP_DROP");
+    end
+    if (source_queue.size() == 0) error("bench: the lone beats ran out before the last counter read");
+    stale_percent = 0;
+    wait_idle("after the counting reads");
+    check_counters("after the counting reads");
 
     for (int i = 0; i < 120; i++) send_random(rng_test.range(0, 7));
     wait_headers_out(headers_out + 20);
