@@ -209,33 +209,38 @@ proc scan_restitch {chain_count lite_chain source_file chain_file first_stages} 
     }
   }
 
-  # core leaves in strips west to east, of nearly equal flop count
+  # core leaves in strips west to east, of equal flop count
+  # a leaf at the border of two strips is split between them by x
   set groups [dict create]
   foreach inst $core {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set leaves {}
   dict for {leaf flops} $groups {
-    lappend leaves [list $leaf {*}[restitch_centroid $flops] $flops]
+    set points [lmap inst $flops { list $inst {*}[restitch_centre $inst] }]
+    lappend leaves [list $leaf [lindex [restitch_centroid $flops] 0] [lmap point [lsort -integer -index 1 $points] { lindex $point 0 }]]
   }
-  set leaves [lsort -real -index 1 $leaves]
+  set flat {}
+  foreach leaf [lsort -real -index 1 $leaves] {
+    foreach inst [lindex $leaf 2] { lappend flat [list [lindex $leaf 0] $inst] }
+  }
   set chain_x [lsort -integer -index 1 $chain_x]
   set strips [llength $chain_x]
-  set per_strip [expr {double([llength $core]) / $strips}]
   set new [dict create]
-  set strip 0
-  set taken 0
-  set members {}
-  foreach leaf $leaves {
-    lappend members $leaf
-    incr taken [llength [lindex $leaf 3]]
-    if {$strip < $strips - 1 && $taken >= ($strip + 1) * $per_strip} {
-      dict set new [lindex $chain_x $strip 0] $members
-      set members {}
-      incr strip
+  set start 0
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set size [expr {[llength $flat] / $strips + ($strip < [llength $flat] % $strips ? 1 : 0)}]
+    set parts [dict create]
+    foreach entry [lrange $flat $start [expr {$start + $size - 1}]] {
+      dict lappend parts [lindex $entry 0] [lindex $entry 1]
     }
+    incr start $size
+    set members {}
+    dict for {leaf flops} $parts {
+      lappend members [list $leaf {*}[restitch_centroid $flops] $flops]
+    }
+    dict set new [lindex $chain_x $strip 0] $members
   }
-  dict set new [lindex $chain_x $strip 0] $members
 
   set chains {}
   set totals {0 0 0 0}
@@ -287,14 +292,24 @@ proc scan_restitch {chain_count lite_chain source_file chain_file first_stages} 
   puts "scan restitch: [restitch_sweep $block] buffers left without loads removed"
 
   # chain file for the shift test, as the stitch writes it
+  # the chains change length, so only the comments are kept
   set stream [open $source_file r]
-  set header {}
+  set comments {}
+  set declared 0
   foreach line [split [read $stream] \n] {
-    if {$line ne "" && ![string match "flop *" $line]} { lappend header $line }
+    if {[string match "#*" $line]} { lappend comments $line }
+    if {[string match "chain *" $line]} { incr declared }
   }
   close $stream
+  if {$declared != $chain_count} {
+    error "scan restitch: $source_file declares $declared chains, not $chain_count"
+  }
   set stream [open $chain_file w]
-  puts $stream [join $header \n]
+  puts $stream [join $comments \n]
+  foreach {k order} $chains {
+    set clock [expr {$k == $lite_chain ? "lite_clk" : "clk"}]
+    puts $stream "chain $k scan_in\[$k\] scan_out\[$k\] $clock [llength $order] [llength $order]"
+  }
   foreach {k order} $chains {
     set position 0
     foreach inst $order {
