@@ -133,7 +133,12 @@ $(VIEWS)/ppe_tile.views.sdc: $(FUNC_SDC)
 $(VIEWS)/ppe_tile_%.lib: $(FINAL).def $(VIEWS)/ppe_tile.views.sdc flow/views.tcl
 	$(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log,VIEW_CORNER=$*)
 
-views: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppe_tile_$(corner).lib)
+# pin order for the chip
+$(VIEWS)/ppe_tile.pins.csv: $(FINAL).def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/pin_order.py --def $(FINAL).def --out $@
+
+views: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppe_tile_$(corner).lib) $(VIEWS)/ppe_tile.pins.csv
 	cp $(FUNC_SDC) constraints/ppe_tile.shift.sdc $(VIEWS)/
 	cp $(FINAL).v $(FINAL).gds $(VIEWS)/
 	ls -l $(VIEWS)

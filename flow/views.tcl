@@ -24,8 +24,24 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
+# mean register clock arrival in ps
+# the model's arcs count from the clock pins, and the chip balances its tree
+# and reads the port budgets against these figures
+set stream [open $views/${design}_$corner.arrival w]
+foreach clock {clk lite_clk} {
+  puts $stream [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $stream
+
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_checks -path_delay min_max -digits 1 > $views/checks_$corner.rpt
+
+# crossings between clk and lite_clk
+# their slack bounds the skew that the chip may leave between the two clock pins
+foreach {from to} {clk lite_clk lite_clk clk} {
+  report_checks -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+    -path_delay min_max -digits 1 >> $views/checks_$corner.rpt
+}
 
 # die area outside the cut-outs, in strips between the cut-outs' x edges
 # swap turns the strips to run along x, for cut-outs on the north and south edges
