@@ -23,8 +23,6 @@ interface, and its implementation in the Merlon-PPE plan.
      - 229.392 x 142.560 um, 1.08 um inside the die on each side
    * - macros
      - 4 fakeram_256x128, 5 fakeram7_64x256
-   * - standard cells
-     - 46,231 synthesized, 13,031 of them registers
    * - signal layers
      - M2 to M7, with one third of the M7 tracks reserved for the chip
    * - supply
@@ -34,16 +32,131 @@ interface, and its implementation in the Merlon-PPE plan.
        forwarding program
 
 The die and core are from the floorplan log
-(``build/flow/floorplan/floorplan.log``), the cell counts from
-``make cell-counts`` and the throughput from the sign-off bench's
-``+test=workload`` run (``build/signoff/try-function/bench/``).
+(``build/flow/floorplan/floorplan.log``) and the throughput from the sign-off
+bench's ``+test=workload`` run, the same for both revisions.
+
+Revisions
+---------
+
+The block ships in two revisions with the same top module, outline, pins and
+pin order, so either fits the same slot of the tile array and takes the same
+chip wiring. The base revision is the one to instantiate while hashing stays
+in the traffic manager. The flow-hash revision adds a hash operation for ECMP
+and link-aggregation member selection, and it replaces the base revision once
+the line-card customer approves moving that hashing into the tile. Software
+tells the two apart by ``FEATURES.HASH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - flow-hash
+   * - compare/ALU op 15 in slot 0
+     - reserved, no effect
+     - ``HASH``, the CRC-32 of {slot 0 ``a``, slot 0 ``b``, slot 1 ``a``,
+       slot 1 ``b``} from ``HASH_SEED`` into r[slot 0 ``dst``], no flag set,
+       slot 1 idle
+   * - ``HASH_SEED`` (0x0040)
+     - reads 0, writes ignored
+     - read and write, 0xFFFFFFFF after a core reset
+   * - ``FEATURES`` (0x0008) bit 0
+     - 0
+     - 1
+   * - RTL
+     - the frozen RTL
+     - the frozen RTL with ``eco/hash.patch``
+   * - views
+     - ``build/flow/views/``
+     - ``build/hash/views/``, same file names
+
+The CRC uses the polynomial 0x04C11DB7, takes the bits most significant first,
+and has no reflection and no final inversion. The Merlon-PPE interface, section
+Flow-hash revision, gives the operation in full.
+
+Layout figures
+~~~~~~~~~~~~~~
+
+The figures below depend on the layout and change with each build. The base
+revision has two columns: the layout that passed sign-off (run 3 of the Second
+sign-off record, the layout of the Second route record) and the build of
+commit 5a8d00c, whose views the sections below read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base, sign-off run 3
+     - base, build of commit 5a8d00c
+     - flow-hash, first build
+   * - synthesized cells
+     - about 48,000, at most 96,000
+     - 46,899
+     - 46,899
+     - 47,652
+   * - routed standard cells
+     -
+     - 69,542
+     - 61,316
+     - n/a
+   * - standard-cell utilization, routed
+     - 46% (base), about 50% (flow-hash)
+     - 53.4%
+     - 50.9%
+     - 53.9%
+   * - mean register arrival of ``clk`` at SS, TT, FF
+     -
+     - not written
+     - 295.5, 222.9, 182.1 ps
+     - not written
+   * - mean register arrival of ``lite_clk`` at SS, TT, FF
+     -
+     - not written
+     - 332.2, 234.7, 178.7 ps
+     - not written
+   * - latest register arrival of ``clk`` at SS
+     - 300 ps (the plan's)
+     - 391.8 ps
+     - 370.0 ps
+     - 358.3 ps
+   * - register skew of ``clk`` at SS
+     - 40 ps (the plan's)
+     - 83.4 ps
+     - 82.9 ps
+     - 73.4 ps
+   * - setup slack at SS, hold slack at FF, every mode
+     - no negative slack
+     - +100.7 ps, +7.7 ps
+     - not judged
+     - +129.4 ps, +6.6 ps
+   * - static IR drop, worst rail
+     - 3%
+     - 1.07% (7.5 mV)
+     - not judged
+     - 1.06% (7.4 mV)
+   * - power on the bench workload (estimate)
+     -
+     - 55.7 mW
+     - not judged
+     - 56.2 mW
+
+Cell counts come from synthesis, the routed cells and utilization from
+``scripts/utilization.py`` on the final DEF, and the latest arrival and skew
+from ``scripts/clock_report.sh`` on the final SPEF, with the limits' driver on
+the clock pin. The mean register arrivals are from the views, counted from an
+ideal edge at the clock pin. Slack, IR drop and power are the sign-off
+command's. The views of the build of commit 5a8d00c were written by ``make
+views`` after the ECO round, one corner a session.
 
 Views
 -----
 
 ``make views`` builds every hand-off view from the final routed database, and
 runs the routing, ``final`` and ``gds`` stages first where their inputs have
-changed. Each view is written under ``build/flow/``.
+changed. Each view is written under ``build/flow/``, and ``make hash-views``
+writes the flow-hash revision's views under ``build/hash/`` with the same
+names.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +181,15 @@ changed. Each view is written under ``build/flow/``.
      - ``views/ppe_tile_ss.lib``, ``views/ppe_tile_tt.lib``,
        ``views/ppe_tile_ff.lib``
      - ``views``
+   * - mean register clock arrival of each clock, in ps
+     - ``views/ppe_tile_ss.arrival`` and its TT and FF twins
+     - ``views``
+   * - worst paths and the crossings between the clocks
+     - ``views/checks_ss.rpt`` and its TT and FF twins
+     - ``views``
+   * - pin order
+     - ``views/ppe_tile.pins.csv``
+     - ``views``
    * - parasitics
      - ``final/ppe_tile.spef``, and ``views/ppe_tile_ss.spef`` and its TT and
        FF twins
@@ -78,16 +200,15 @@ changed. Each view is written under ``build/flow/``.
        ``set_driving_cell``, from which the models are written)
      - ``views``
    * - scan chains
-     - ``place/scan_chains.txt``
-     - ``global_place``
+     - ``cts/scan_chains.txt``, ordered by clock leaf at the clock tree stage
+       from ``place/scan_chains.txt``
+     - ``cts``
 
-The flow-hash revision's views are built the same way by ``make hash-views``
-and stand under ``build/hash/`` with the same names. Its outline, pins and pin
-order are those of the base revision, which its sign-off run checks against the
-base revision's final DEF, so both abstracts fit one array slot.
-
-The kit has one set of extraction rules, so the three parasitic files come
-from one extraction. The macros have a typical Liberty view only, which serves
+Each timing model is written in a session with only its own corner loaded,
+and without a driving cell on the clock pins, so its arcs count from an ideal
+clock edge at the block's clock pin and include the block's clock tree. The
+kit has one set of extraction rules, so the three parasitic files come from
+one extraction. The macros have a typical Liberty view only, which serves
 every corner, so every model figure that rests on a macro is an estimate.
 
 Pins
@@ -95,13 +216,9 @@ Pins
 
 Every signal pin is a 0.084 x 0.024 um rectangle at the die edge, on M4 on the
 west and east edges and on M5 on the north and south edges. The pins of an
-edge are spread evenly over a fixed span in a fixed order, so their positions
-depend only on the die and the port list. Pin k of the n pins of an edge, counted
-from 0, is placed at
-
-   position = start + (k + 0.5) x (end - start) / n
-
-along the edge, and then moved to the nearest routing track of its layer.
+edge are spread evenly over a fixed span in the order below, each moved to the
+nearest routing track of its layer, so their positions depend only on the die
+and the port list.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +264,51 @@ along the edge, and then moved to the nearest routing track of its layer.
 Within a group of the settings' pin order (for example ``s_axil_aw*``) the ports
 are sorted by name and then by bit, lowest bit first. The north span is the
 width of the instruction bank column and the south span runs from the core's
-west edge to that column. In the placed design the first pins lie at
-y = 1.308 um on the west and east edges, x = 100.476 um on the north edge and
+west edge to that column.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+``scripts/pin_order.py`` writes ``views/ppe_tile.pins.csv`` from the final
+DEF. It has one header line and then one line for each pin shape that lies on
+a die edge, in the order west, east, north, south and, within an edge, by
+layer and then along the edge. A supply strap reaches two opposite edges and
+so has a line at each. The file holds no path or date, so the two revisions'
+files must be identical byte for byte, which ``make pin-order-check`` checks on
+the files of ``build/flow`` and ``build/hash``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``pin``
+     - port name, with the bit in brackets
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``use``
+     - ``signal``, ``power`` or ``ground``
+   * - ``edge``
+     - ``west``, ``east``, ``north`` or ``south``
+   * - ``layer``
+     - M4 or M5 for signals, M8 (west and east) or M9 (north and south) for
+       the supply straps
+   * - ``x_um``, ``y_um``
+     - the middle of the shape's side on the edge, in um from the die origin
+   * - ``width_um``
+     - the length of that side
+   * - ``order``
+     - position along the edge among the shapes of that edge and layer,
+       from 0, counted northward on the west and east edges and eastward on
+       the north and south edges
+
+In the base layout of the build of commit 5a8d00c the file lists 1,097 signal
+pins and 90 strap ends (26 on M8 at each of the west and east edges, 19 on M9
+at each of the north and south edges). The first signal pins lie at
+y = 1.284 um on the west and east edges, x = 100.476 um on the north edge and
 x = 1.404 um on the south edge, and the clock pins at x = 53.628 um (``clk``)
-and 54.300 um (``lite_clk``) (``build/flow/place/ppe_tile.def``). The hash
-revision keeps the outline, every pin and this order.
+and 54.300 um (``lite_clk``). The placed and the final DEF give the same file,
+and so does the flow-hash revision's final DEF of the same commit.
 
 Clocks
 ------
@@ -174,19 +331,57 @@ Clocks
 
 ``lite_clk`` must be ``clk`` divided by two on the chip, with its rising edges
 on every other rising edge of ``clk`` at the block's pins. The block times the
-two clocks together and balances its ``lite_clk`` tree to its ``clk`` tree
-inside, so the chip balances them at the pins only. The port budgets count
-from the mean clock arrival at the block's registers. The timing models are
-written with the block's clock tree propagated, so their arcs include its
-insertion delay.
+two clocks together from their pins, and every crossing between them is an
+ordinary timed path, so any skew that the chip leaves between the two pins
+comes out of the crossings' slack. A later ``lite_clk`` takes slack from the
+hold of ``clk`` to ``lite_clk`` paths and from the setup of the paths the
+other way, and an earlier one from the other two.
 
-The chip's clock tree is balanced against the block's insertion delay. From
-the clock tree stage, on estimated parasitics, the mean register arrival at SS
-is 327.3 ps for ``clk`` and 328.3 ps for ``lite_clk`` (``build/flow/cts/cts.log``).
-The project's clock check reads the latest register arrival of ``clk`` as
-369.9 ps at SS, 274.1 ps at TT and 221.6 ps at FF
-(``build/flow/cts/clock_report.txt``). These are estimates until the models are
-written from the extracted layout, which then give the figures to use.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` to ``lite_clk``, hold / setup (ps)
+     - ``lite_clk`` to ``clk``, hold / setup (ps)
+     - ``lite_clk`` may lag by (ps)
+     - ``lite_clk`` may lead by (ps)
+   * - SS
+     - +6.8 / +467.5
+     - +160.5 / +151.6
+     - 6.8
+     - 160.5
+   * - TT
+     - +13.2 / +647.0
+     - +92.3 / +447.1
+     - 13.2
+     - 92.3
+   * - FF
+     - +19.8 / +746.6
+     - +52.3 / +607.4
+     - 19.8
+     - 52.3
+
+The slacks are register to register, after the uncertainty above, from the
+views of the build of commit 5a8d00c. The chip must therefore bring
+``lite_clk`` to its pin no more than 6.8 ps after ``clk`` and no more than
+52.3 ps before it, at every corner.
+
+The chip's clock tree is balanced against the block's insertion delay. The
+port budgets count from the mean arrival of each clock at the block's
+registers, from an ideal edge at the clock pin, as the layout figures give it
+for each corner. The timing models carry the spread as well, in their clock
+tree path arcs. By the SS model a rising ``clk`` edge reaches the registers
+between 232.1 and 339.6 ps after an ideal edge at the pin, and ``lite_clk``
+between 326.9 and 337.8 ps.
+
+Inside the block the ``lite_clk`` registers are 36.7 ps later than the ``clk``
+registers at SS, 11.8 ps later at TT and 3.4 ps earlier at FF. The clock tree
+stage delays ``lite_clk`` at its root with RVT buffers until its mean register
+arrival is no more than 8 ps ahead of that of ``clk``, because an early
+``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree and hold
+study record). On estimated wiring that stage left ``lite_clk`` 5.2 ps late at
+SS after eight buffers (``build/flow/cts/cts.log``). The offset is already in the slacks above, so
+the chip balances the two clock pins, not the two sets of registers.
 
 Resets and the quiet period
 ---------------------------
@@ -250,6 +445,142 @@ comes from the lookup engine across the array as the response does. Every
 minimum delay is 0. The scan budgets are the project's own. The chip holds
 ``scan_en`` and ``scan_mode`` low in functional use.
 
+Budgets in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/model_budgets.py`` reads each timing model against these budgets. It
+takes the period T of the port's clock and the mean register arrival L of
+that clock at the model's corner, and evaluates the model's tables in the
+port environment above (the driver from an ideal edge on every input and on
+the clock pins, 10 fF on every output). For an input with model setup s and
+hold h, the chip may deliver data up to T - s - L after the mean arrival and
+must hold it until h - L. For an output with clock-to-output c, the chip may
+take up to T - c + L as its output delay, and the data changes at the earliest
+c - L after the mean arrival. The margin is the difference from the locked
+delay, for the worst pin of each group. It comes before the clock
+uncertainty, the delay of the chip's own driver and the on-chip variation of
+the block's clock tree, which the chip's timing adds.
+
+.. list-table:: Setup at SS, mean arrival 295.5 ps (``clk``) and 332.2 ps (``lite_clk``)
+   :header-rows: 1
+
+   * - ports
+     - worst pin
+     - model setup or clock-to-output (ps)
+     - delay the model allows (ps)
+     - locked (ps)
+     - margin (ps)
+   * - ``hdr_in_*`` inputs (322)
+     - ``hdr_in_tlast``
+     - 101.1
+     - 779.4
+     - 530
+     - +249.4
+   * - ``hdr_out_tready``
+     -
+     - 57.2
+     - 823.3
+     - 530
+     - +293.3
+   * - ``hdr_in_tready``
+     -
+     - 707.9
+     - 763.6
+     - 530
+     - +233.6
+   * - ``hdr_out_*`` outputs (322)
+     - ``hdr_out_tvalid``
+     - 661.8
+     - 809.7
+     - 530
+     - +279.7
+   * - ``lkup_req_ready``
+     -
+     - 34.3
+     - 846.2
+     - 650
+     - +196.2
+   * - ``lkup_rsp_*`` (137)
+     - ``lkup_rsp_tag[5]``
+     - -42.9
+     - 923.4
+     - 650
+     - +273.4
+   * - ``lkup_req_*`` outputs (161)
+     - ``lkup_req_valid``
+     - 694.7
+     - 776.8
+     - 470
+     - +306.8
+   * - ``s_axil_*`` inputs (65)
+     - ``s_axil_wvalid``
+     - -48.6
+     - 2,068.4
+     - 1,180
+     - +888.4
+   * - ``s_axil_*`` outputs (37)
+     - ``s_axil_rvalid``
+     - 562.9
+     - 2,121.3
+     - 1,180
+     - +941.3
+
+.. list-table:: Hold at FF, mean arrival 182.1 ps (``clk``) and 178.7 ps (``lite_clk``)
+   :header-rows: 1
+
+   * - ports
+     - worst pin
+     - model hold or earliest clock-to-output (ps)
+     - margin over a minimum delay of 0 (ps)
+   * - ``hdr_in_*`` inputs (322)
+     - ``hdr_in_tvalid``
+     - 147.3
+     - +34.8
+   * - ``hdr_out_tready``
+     -
+     - 140.0
+     - +42.1
+   * - ``hdr_in_tready``
+     -
+     - 300.9
+     - +118.8
+   * - ``hdr_out_*`` outputs (322)
+     - ``hdr_out_tdata[95]``
+     - 245.8
+     - +63.7
+   * - ``lkup_req_ready``
+     -
+     - 138.2
+     - +43.9
+   * - ``lkup_rsp_*`` (137)
+     - ``lkup_rsp_data[70]``
+     - 145.8
+     - +36.3
+   * - ``lkup_req_*`` outputs (161)
+     - ``lkup_req_data[122]``
+     - 244.1
+     - +62.0
+   * - ``s_axil_*`` inputs (65)
+     - ``s_axil_araddr[3]``
+     - 148.4
+     - +30.3
+   * - ``s_axil_*`` outputs (37)
+     - ``s_axil_rdata[31]``
+     - 244.6
+     - +65.9
+
+The figures are from the views of the build of commit 5a8d00c
+(``python3 scripts/model_budgets.py --views build/flow/views --corners
+ss,tt,ff``). Every budget holds at every corner, the smallest setup margin
+being +196.2 ps at SS (``lkup_req_ready``) and the smallest hold margin
++30.3 ps at FF (``s_axil_araddr[3]``). The models give no arc for the twelve
+AXI4-Lite pins that the block ignores or ties (``s_axil_awaddr[1:0]``,
+``s_axil_araddr[1:0]``, ``s_axil_wstrb``, ``s_axil_bresp`` and
+``s_axil_rresp``). A timing session on the same database and SS parasitics
+found no path from an input port to a macro pin or from a macro pin to an
+output port, so none of these figures rests on the macros' typical-only
+view.
+
 Routing over the block
 ----------------------
 
@@ -276,15 +607,18 @@ Supply and IR drop
 the die edge, and they cover the whole block. M9 straps are 1.6 um wide and
 alternate between the nets every 12.288 um, each in the open part of an M7
 group so that no via stack lands on a reserved track. M8 straps are 1.6 um
-wide and alternate every 5.4 um. The abstract gives every pin shape.
+wide and alternate every 5.4 um. The abstract gives every pin shape, and the
+pin order file gives each strap's position at the die edge.
 
-The specification allows a static drop of 3% per rail. The block's 3% (21 mV
-at the typical 0.7 V) assumes that it is fed at its M9 supply pins at the full
-supply. The drop of the chip's own grid up to those pins is outside the block's
-budget and must be carried in the chip's, since the drops of the levels add.
-The analysis assumes 3 mW for each 256x128 bank and 2 mW for each 64x256
-macro, 22 mW for the nine macros, with about 20 mW more for the standard
-cells and the clock tree (an estimate, no power run yet).
+The chip must feed the block at its M9 supply pins. The block's static drop
+was judged with each net held at the full supply on those pins and came to
+1.07% (7.5 mV at 0.7 V) in the base revision and 1.06% (7.4 mV) in the
+flow-hash revision. The drops of the two levels add, so of a 3% budget per
+rail the block takes 1.07%, and 1.93% (13.5 mV) remains for the chip's grid up
+to the M9 pins. The analysis takes the power of the bench workload with 3 mW
+added for each 256x128 bank and 2 mW for each 64x256 macro, the
+specification's figures, 55.7 mW in all for the base revision, so the drop is
+an estimate.
 
 Scan
 ----
@@ -313,63 +647,52 @@ rate rather than divided.
      - clock
      - flops each
      - ``scan_out`` against the bit shifted in
-   * - 0 to 10
+   * - 0 to 11
      - ``clk``
-     - 861
-     - inverted
-   * - 11 to 14
-     - ``clk``
-     - 860
+     - 878
      - true
+   * - 12 to 14
+     - ``clk``
+     - 877
+     - inverted
    * - 15
      - ``lite_clk``
      - 116
      - true
 
-Every scan flop drives the chain from its inverting output, so a chain of odd
-length inverts. The four reset synchronizer flops are not scanned. The chains
-are stitched by placement, so their contents change with every layout. The
-chain file of the delivered layout lists, for each chain, its ports, clock,
-length and inversions, and then every flop in shift order.
+The lengths are those of the base layout of the build of commit 5a8d00c,
+13,283 scan flops in all. The flow-hash revision has 13,316 (flow-hash first
+build record). Every scan flop drives the chain from its inverting output, so
+a chain of odd length inverts. A load takes 878 shift cycles, 8.78 us at
+100 MHz. The four reset synchronizer flops are not scanned. The chains are
+stitched by the layout, so their contents and order change with every layout,
+while their ends and lengths stay. The chain file of the delivered layout
+lists, for each chain, its ports, clock, length and inversions, and then every
+flop in shift order.
 
-Status
-------
+Sign-off status
+---------------
 
-The block is not signed off. The following has run on the one-engine
-layout:
+Both revisions have passed the whole sign-off from the committed sources: the
+base revision in run 3 of the Second sign-off record and the flow-hash
+revision in its first build record, whose ``frozen`` check held the outline,
+every pin and the pin order to the base revision's final DEF. The release
+carries three misses, each in ``signoff/pending`` and each a row of the
+layout figures above: the routed utilization against 46% (base) and about 50%
+(flow-hash), and the register clock skew and latest register arrival of
+``clk`` at SS against the plan's 40 ps and 300 ps.
 
-.. list-table::
-   :header-rows: 1
+The utilization was placed at 47.7% and grew with 11,487 hold buffers, most
+of them on scan shift hops between clock leaves (Second route and Clock tree
+and hold study records). The skew comes from the spread between clock-gate
+groups, and no tree setting tried met either clock target (Clock tree and
+hold study record). The build of commit 5a8d00c stitches the chains again by
+clock leaf after the tree, keeps delay cells out of slew repair and places
+each clock gate at the centre of its registers before the tree. It reads
+50.9% of utilization, 82.9 ps of skew and 370.0 ps of arrival.
 
-   * - step
-     - result
-     - source
-   * - placement
-     - 47.0% utilization, setup +81.1 ps at SS with ideal clocks
-     - First placement run record
-   * - equivalence of the placed netlist with the RTL
-     - equivalent
-     - ``build/flow/STATUS.txt``
-   * - floorplan and scan target check, scan shift simulation
-     - pass, 16 chains, 13,027 flops
-     - ``build/scan/NOTES.txt``
-   * - clock tree and repair, estimated parasitics
-     - setup +102.2 ps at SS, hold +21.0 ps at SS and +9.9 ps at FF
-     - ``build/flow/cts/cts.log``
-   * - project clock check
-     - fails its targets: ``clk`` skew 90.3 ps against 40 ps, insertion
-       369.9 ps against 300 ps, at SS
-     - ``build/flow/cts/clock_report.txt``
-   * - global routing
-     - 4 gcell edges one track over the adjusted capacity, setup +78.3 ps at
-       SS, hold +10.2 ps at FF
-     - ``build/flow/global_route/global_route.log``
-   * - detailed routing
-     - not completed, the last attempt stopped on pin access at the macros
-       (DRT-0073)
-     - ``build/flow/detail_route/detail_route.log``
-
-Extraction, timing on extracted parasitics in every mode and corner, IR drop,
-DRC, LVS, the GDS and the hand-off views have not yet run. The outline and the
-pin positions are fixed, and every figure above that comes from before
-extraction is an estimate. The README keeps the current status against the targets.
+Some figures were not judged in full. The DRC deck ran on 72 of the 360
+windows of the die, and markers in 14 rules that stock blocks break as well
+are not judged. Power and IR drop rest on the macros' stated power and their
+typical-only views, so they are estimates. Three mutants of the bench's draw
+survive (90% caught).
