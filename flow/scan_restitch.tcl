@@ -278,8 +278,11 @@ proc scan_restitch {chain_count lite_chain source_file chain_file first_stages} 
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
-    lassign [restitch_centre [lindex $order end]] x y
-    $buffer setLocation $x $y
+    # the output buffer stands by its port. Beside the chain's last flop it
+    # sent the chains of the east half along the south edge to their ports,
+    # through the pin edge of the first instruction bank.
+    set pin [[$block findBTerm "scan_out\[$k\]"] getFirstPinLocation]
+    $buffer setLocation [lindex $pin 0] [expr {[[$block getCoreArea] yMin] + 4000}]
 
     set figures [list [restitch_leaf_hops $flops] [restitch_leaf_hops $order] \
       [restitch_length $block $flops] [restitch_length $block $order]]
