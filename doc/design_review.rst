@@ -275,6 +275,68 @@ design already held, it was left alone.
        ``+test=core_reset`` (the bench's receiver after a reset that cut the
        egress).
 
+A reading of the closed layout of both revisions gave rows C1 to C4. Each was
+taken to its cause and re-run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - serious
+     - Hold repair took a quarter of the cells (11,487 hold buffers) and the
+       standard cells from 47.7% placed to 53.4% routed. The chains were
+       stitched by location before the tree, so 10,235 shift hops joined
+       flops of different leaf nets, and the derates on the unshared clock
+       path then failed hold on most of them. Hold repair also turned slew
+       buffers into delay cells, which failed setup on a header input in a
+       trial.
+     - The chains are restitched leaf net by leaf net after the tree, hold
+       repair keeps repair buffers at their size and repairs slew behind new
+       delay cells with buffers, and each clock gate stands at the centre of
+       its registers. The port registers' hold (about 1,200 buffers) stays:
+       hanging their gates higher in the tree gained nothing on global
+       routes.
+     - Hold buffers by class at the tree stage and on global routes
+       (``scripts/hold_classes.tcl``) and routed utilization, in the hold
+       repair record of the runs folder.
+   * - C2
+     - moderate
+     - The clock targets (40 ps skew, 300 ps insertion at SS) were tried
+       with settings of the tree builder only.
+     - Three structural attempts: delay cells in front of each clock gate by
+       the delay below it, the input registers' gates one level higher, and
+       the gates at the centre of their registers. The last is in the flow
+       and took 20 ps off the insertion on placement estimates. Neither
+       target is met.
+     - Clock check (``scripts/clock_report.sh``) at the tree stage and on the
+       final parasitics, in the clock study and the hold repair record.
+   * - C3
+     - minor
+     - The README's picture showed only wires at its width, so the floorplan
+       could not be followed.
+     - The picture is drawn from the routed layout without signal wires:
+       macros by role, cell density, pins and the M7 reserve.
+     - ``make readme-picture``.
+   * - C4
+     - moderate
+     - Three mutants survived on behaviour that the interface left open. One
+       sampled a counter one core cycle late, which software reading a
+       counter under traffic can see.
+     - The interface document gives the core clock edge at which a counter
+       read takes its value and when each counter steps. The other two
+       survivors (a result-slot read after dispatch, the second beat at one
+       engine) change only timing that no port or register fixes, and the
+       testbench notes say why.
+     - ``+test=axil`` (counter reads checked exactly under traffic, and the
+       drop counters read at random phases while they step every cycle); the
+       sign-off mutant check.
+
 The following cases were worked through without a fault: the bundle fields
 (41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets
 and 6-bit sources), the register map within 16 address bits, a code write to a

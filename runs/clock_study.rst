@@ -258,3 +258,70 @@ parasitics is not known. The clock targets are still
 missed: 388.7 ps of insertion and 61.2 ps of skew at SS by the check. The port
 registers' 767 hold failures need the ingress and lookup registers brought near
 the mean arrival or a reasoned minimum input delay, and neither was tried.
+
+Structural attempts
+-------------------
+
+Four changes to the tree's structure were then tried, each from the base
+placement of the flow as of the chain restitch (commit 30256b9), at the clock
+tree stage (``build/ctsx*``, four threads). Figures are the clock check on
+placement estimates at SS, and hold buffers at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - SS insertion / skew (ps)
+     - hold buffers
+     - outcome
+   * - none (restitched chains)
+     - 386.5 / 59.1 (before the restitch)
+     - 1,857
+     - reference
+   * - A1 a delay cell in front of each clock gate and gate-less leaf, sized
+       by the delay below it, the latest units hung one level higher
+     - unit means 374.2 to 412.2 ps against 365.8 to 401.5 ps (timer, with
+       derates)
+     - 8,570 against 7,758 (chains by location)
+     - worse, not kept
+   * - A2 the gates of the input registers (``hdr_in``, ``lkup_rsp``) one
+       level higher
+     - 386.3 / 61.8
+     - 1,782 against 1,860
+     - worse on global routes, not kept
+   * - A3 each clock gate at the centre of its registers before the tree
+     - 366.3 / 64.2
+     - 1,216
+     - kept
+   * - A4 A3 with the builder allowed to copy clock gates
+     - 359.8 / 62.5
+     - 1,635
+     - not kept
+   * - A5 A3 with the tree evened out after it was built
+     - no change
+     - n/a
+     - the round was undone
+
+A1 missed because the delay cells' own delay varies by input slew and load
+far more than the spread they were to remove: a BUFx2 in RVT added 29 ps in
+front of one gate, in LVT 15 to 24 ps, a BUFx4 in RVT 27 to 37 ps and an
+HB1xp67 46 ps, and a second pass resized only 24 of 247 cells. Balanced at SS
+on placement estimates, the tree was not balanced at FF, where 2,679 hold
+checks failed before repair against 2,280. A2 cut the header input's hold
+buffers at the tree stage from 486 to 364, but on global routes the port
+inputs took 1,313 against 1,223 and the whole design 4,635 against 3,957, and
+skew rose by 2.7 ps. A4 saved a quarter of the tree's wire (51.5 mm against
+66.5 mm) and 6.5 ps of insertion, but took 419 more hold buffers and would
+put copied clock gates into the equivalence proof. A5 (the router's own tree
+repair, at a skew aim of 20 ps) found no round that lowered the skew.
+
+A3 is in the flow. A gate beside its enable logic leaves its registers to one
+side, and the branch below it is longer and unlike that of the other gates.
+Placed at the centre, the builder's latency fell from 346 to 370 ps to 326 to
+352 ps, the clock check's insertion by 20 ps, and the tree's hold buffers by
+a third. The skew on placement estimates rose by 5 ps.
+
+Neither target is met. The insertion is set by the depth of the tree: the
+latest register sits behind six buffer levels, the gate and two levels below
+it (each 26 to 51 ps at SS), and the skew by the spread between gated and
+free branches that no attempt here evened out.
