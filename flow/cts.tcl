@@ -97,27 +97,6 @@ proc centre_of {iterms} {
 lassign [centre_of [register_clock_pins clk]] centre_x centre_y
 puts [format "cts: clk registers centred at %.1f %.1f um" $centre_x $centre_y]
 
-# clock gates at the centre of their registers
-# a gate placed beside its enable logic leaves its registers on one side, and
-# the builder balances the branch below it against the rest only roughly; at
-# the centre the branch is shorter and alike for every gate
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  if {![llength $sinks]} continue
-  lassign [centre_of $sinks] x y
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  incr moved
-}
-detailed_placement
-puts "cts: $moved clock gates moved to the centre of their registers"
-
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
