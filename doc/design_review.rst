@@ -296,12 +296,12 @@ taken to its cause and re-run.
        path then failed hold on most of them. Hold repair also turned slew
        buffers into delay cells, which failed setup on a header input in a
        trial.
-     - The chains are restitched leaf net by leaf net after the tree, hold
-       repair keeps repair buffers at their size and repairs slew behind new
-       delay cells with buffers, and each clock gate stands at the centre of
-       its registers. The port registers' hold (about 1,200 buffers) stays:
-       hanging their gates higher in the tree gained nothing on global
-       routes.
+     - The chains are restitched leaf net by leaf net after the tree, and
+       hold repair keeps repair buffers at their size and repairs slew
+       behind new delay cells with buffers. The port registers' hold (about
+       1,500 buffers) stays: hanging their gates higher in the tree gained
+       nothing on global routes. Utilization stays over the target, because
+       the flops and logic from synthesis take 44.9% of the core alone.
      - Hold buffers by class at the tree stage and on global routes
        (``scripts/hold_classes.tcl``) and routed utilization, in the hold
        repair record of the runs folder.
@@ -309,11 +309,12 @@ taken to its cause and re-run.
      - moderate
      - The clock targets (40 ps skew, 300 ps insertion at SS) were tried
        with settings of the tree builder only.
-     - Three structural attempts: delay cells in front of each clock gate by
-       the delay below it, the input registers' gates one level higher, and
-       the gates at the centre of their registers. The last is in the flow
-       and took 20 ps off the insertion on placement estimates. Neither
-       target is met.
+     - Eight attempts on the tree's structure, among them delay cells in
+       front of each clock gate by the delay below it, the gates at the
+       centre of their registers, copied gates, a limit on the distance
+       between tree cells, a non-default rule on every level and an SLVT
+       tree. None met either target on the extracted parasitics or held on
+       both revisions, and none is in the flow.
      - Clock check (``scripts/clock_report.sh``) at the tree stage and on the
        final parasitics, in the clock study and the hold repair record.
    * - C3

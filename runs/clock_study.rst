@@ -262,45 +262,74 @@ the mean arrival or a reasoned minimum input delay, and neither was tried.
 Structural attempts
 -------------------
 
-Four changes to the tree's structure were then tried, each from the base
-placement of the flow as of the chain restitch (commit 30256b9), at the clock
-tree stage (``build/ctsx*``, four threads). Figures are the clock check on
-placement estimates at SS, and hold buffers at the tree stage.
+Further changes to the tree were then tried from the base placement of the
+flow with restitched chains (commits 30256b9 to f2ee14a). Each was judged by
+the clock check on placement estimates at the tree stage, and the promising
+ones again on the extracted parasitics of a routed layout (``build/ctsx*``,
+four threads each). Hold buffers are those inserted at the tree stage.
 
 .. list-table::
    :header-rows: 1
 
    * - attempt
-     - SS insertion / skew (ps)
-     - hold buffers
+     - tree stage, SS insertion / skew (ps)
+     - routed, SS insertion / skew (ps)
+     - hold buffers at the tree stage
      - outcome
-   * - none (restitched chains)
+   * - none (restitched chains), base
      - 386.5 / 59.1 (before the restitch)
+     - 398.5 / 92.1
      - 1,857
-     - reference
+     - in the flow
+   * - none, flow-hash revision
+     - n/a
+     - 361.7 / 77.3
+     - n/a
+     - in the flow
    * - A1 a delay cell in front of each clock gate and gate-less leaf, sized
        by the delay below it, the latest units hung one level higher
-     - unit means 374.2 to 412.2 ps against 365.8 to 401.5 ps (timer, with
+     - unit means 374.2 to 412.2 against 365.8 to 401.5 (timer, with
        derates)
+     - not routed
      - 8,570 against 7,758 (chains by location)
      - worse, not kept
    * - A2 the gates of the input registers (``hdr_in``, ``lkup_rsp``) one
        level higher
      - 386.3 / 61.8
+     - not routed
      - 1,782 against 1,860
-     - worse on global routes, not kept
-   * - A3 each clock gate at the centre of its registers before the tree
+     - worse on global routes
+   * - A3 each clock gate at the centre of its registers
      - 366.3 / 64.2
+     - 422.4 / 135.0
      - 1,216
-     - kept
+     - worse once routed, taken out
    * - A4 A3 with the builder allowed to copy clock gates
      - 359.8 / 62.5
+     - not routed
      - 1,635
      - not kept
-   * - A5 A3 with the tree evened out after it was built
+   * - A5 the tree evened out after it was built
      - no change
+     - not routed
      - n/a
      - the round was undone
+   * - A6 at most 60 um between two cells of the tree
+     - n/a
+     - base 404.0 / 70.3, flow-hash 403.3 / 101.5
+     - n/a
+     - not kept
+   * - A7 A6 or none with a non-default rule on every level above the
+       registers
+     - n/a
+     - global route stopped, 117 and 159 edges over
+     - n/a
+     - not kept
+   * - A8 the tree in SLVT
+     - 339.7 / 59.8
+     - not routed
+     - 1,583 against 1,216 (A3)
+     - not kept
 
 A1 missed because the delay cells' own delay varies by input slew and load
 far more than the spread they were to remove: a BUFx2 in RVT added 29 ps in
@@ -311,17 +340,30 @@ checks failed before repair against 2,280. A2 cut the header input's hold
 buffers at the tree stage from 486 to 364, but on global routes the port
 inputs took 1,313 against 1,223 and the whole design 4,635 against 3,957, and
 skew rose by 2.7 ps. A4 saved a quarter of the tree's wire (51.5 mm against
-66.5 mm) and 6.5 ps of insertion, but took 419 more hold buffers and would
-put copied clock gates into the equivalence proof. A5 (the router's own tree
-repair, at a skew aim of 20 ps) found no round that lowered the skew.
+66.5 mm) but took 419 more hold buffers and would put copied clock gates into
+the equivalence proof. A5 (the router's own tree repair, at a skew aim of
+20 ps) found no round that lowered the skew.
 
-A3 is in the flow. A gate beside its enable logic leaves its registers to one
-side, and the branch below it is longer and unlike that of the other gates.
-Placed at the centre, the builder's latency fell from 346 to 370 ps to 326 to
-352 ps, the clock check's insertion by 20 ps, and the tree's hold buffers by
-a third. The skew on placement estimates rose by 5 ps.
+A3 looked best at the tree stage, and was in the flow for two builds. A gate
+whose registers lie in groups far apart then drives one long net to all of
+them from the centre, below the tree's upper levels, and the router puts that
+net on the thin layers. The branch of one register set carried 269 um on one
+net, and its far leaf buffer took 116 ps at SS::
 
-Neither target is met. The insertion is set by the depth of the tree: the
-latest register sits behind six buffer levels, the gate and two levels below
-it (each 26 to 51 ps at SS), and the skew by the spread between gated and
-free branches that no attempt here evened out.
+    g_engine[0].u_engine.u_datapath.g_register[27].u_gate.u_cell/GCLK   25.9
+    clkbuf_0__015262_/Y (BUFx16f_ASAP7_75t_L)       4 loads 44.9 fF    26.0
+    clkbuf_leaf_0__015262_/Y (BUFx8_ASAP7_75t_L)   11 loads  6.9 fF   115.8
+
+A6 breaks such nets with buffers. It took 22 ps off the base revision's skew
+and added 24 ps to the flow-hash revision's, and the base layout's global
+route ended at the limit of 10 edges. A7 costs more tracks than the channels
+have. A8 gains 27 ps of insertion at the price of SLVT leakage in every clock
+buffer and a third more hold buffers, and still misses 300 ps.
+
+Neither target is met. The routed figures move by 20 to 30 ps between
+netlists that differ only in a few repair cells, more than most attempts
+changed them, so a target of 40 ps would need a tree whose gated branches
+are built and routed on the upper layers as one balanced structure. The
+insertion is set by the depth of the tree: the latest register sits behind
+six buffer levels, its gate and two levels below the gate, each 26 to 51 ps
+at SS.

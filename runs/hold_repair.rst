@@ -96,14 +96,25 @@ Trials
      - 3,533 (745 / 1,193 / 1,440 / 90)
      - +82.6 ps
      - 9
+   * - T7 T5, chains equal in length, scan output buffers by their ports
+       (the flow now in use)
+     - 1,872 (406 / 762 / 630 / 55)
+     - 4,175 routed (855 / 1,504 / 1,621 / 156)
+     - +112.2 ps routed
+     - 3, 7 after repair
 
-Flop-to-flop chains (17 to 96 in every run) are left out of the class
-columns. T5 built to the end gave 51.0% routed utilization. T6 is the flow
-now in use, with the chains kept equal in length and the scan output
-buffers by their ports: with the buffers beside the chains' last flops, the
-chains of the east half reached their ports along the south edge through the
-pin edge of the first instruction bank, and global route stopped at 11
-edges, nine scan_out nets in one of them.
+Flop-to-flop chains (15 to 96 in every run) are left out of the class
+columns. T5 built to the end gave 51.0% routed utilization. T6 looked best on
+global routes, but its clock gates drive long nets that the router puts on
+thin layers, and on extracted parasitics its skew at SS was 135.0 ps against
+92.1 ps for T7 (clock study, attempt A3), so it was taken out. T7 keeps the
+chains equal in length, as the plan's scan budget wants, and stands the scan
+output buffers by their ports. With the buffers beside the chains' last
+flops, the chains of the east half reached their ports along the south edge
+through the pin edge of the first instruction bank, and global route stopped
+at 11 edges, nine scan_out nets in one of them. T7's row is from a routed
+build at four threads (``build/ctsx21``), and the sign-off figures of both
+revisions are in the third sign-off record.
 
 Port registers
 --------------
@@ -119,11 +130,11 @@ took 1,313 against 1,223, and the change was taken out.
 Utilization
 -----------
 
-On T6's global routes the standard cells take 9,816 um2, 50.9% of the core
-less the macros. The flops alone are 49.5% of that area and the logic from
-synthesis 37.6%, which with the taps come to 44.9% of the core before any
-tree, repair or hold cell. The clock tree adds 3.8% of the cell area, repair
-buffers 4.6%, hold buffers 2.3% and port and scan buffers 1.0%. The
+On T7's routed layout the standard cells take 9,871 um2, 51.1% of the core
+less the macros. The flops alone are 49.3% of that area and the logic from
+synthesis 37.4%, which with the taps come to 44.9% of the core before any
+tree, repair or hold cell. The clock tree adds 4.0% of the cell area, repair
+buffers 4.5%, hold buffers 2.7% and port and scan buffers 1.0%. The
 specification's 46% would leave about 1% of the core for all of these, so it
 is not reached with this netlist in the frozen outline. Recovering area from
 setup slack (``repair_timing -recover_power 100`` on T6's global routes) took
