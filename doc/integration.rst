@@ -77,77 +77,70 @@ Flow-hash revision, gives the operation in full.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below depend on the layout and change with each build. The base
-revision has two columns: the layout that passed sign-off (run 3 of the Second
-sign-off record, the layout of the Second route record) and the build of
-commit 5a8d00c, whose views the sections below read.
+The figures below depend on the layout and change with each build. They are
+from the release runs of commit 453bce8 (Release 1.0 sign-off record), whose
+views the sections below read.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - base, sign-off run 3
-     - base, build of commit 5a8d00c
-     - flow-hash, first build
+     - base, release run
+     - flow-hash, release run
    * - synthesized cells
      - about 48,000, at most 96,000
-     - 46,899
      - 46,899
      - 47,652
    * - routed standard cells
      -
-     - 69,542
-     - 61,316
-     - n/a
+     - 62,322
+     - 62,936
    * - standard-cell utilization, routed
      - 46% (base), about 50% (flow-hash)
-     - 53.4%
-     - 50.9%
-     - 53.9%
+     - 51.1%
+     - 51.8%
    * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - not written
-     - 295.5, 222.9, 182.1 ps
-     - not written
+     - 318.2, 239.4, 194.8 ps
+     - 304.0, 227.7, 184.7 ps
    * - mean register arrival of ``lite_clk`` at SS, TT, FF
      -
-     - not written
-     - 332.2, 234.7, 178.7 ps
-     - not written
+     - 364.3, 256.9, 195.3 ps
+     - 327.0, 230.8, 175.6 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
-     - 391.8 ps
-     - 370.0 ps
-     - 358.3 ps
+     - 398.5 ps
+     - 361.6 ps
+   * - latest register arrival of ``lite_clk`` at SS
+     - 300 ps (the plan's)
+     - 380.4 ps
+     - 340.9 ps
    * - register skew of ``clk`` at SS
      - 40 ps (the plan's)
-     - 83.4 ps
-     - 82.9 ps
-     - 73.4 ps
+     - 92.1 ps
+     - 77.3 ps
    * - setup slack at SS, hold slack at FF, every mode
      - no negative slack
-     - +100.7 ps, +7.7 ps
-     - not judged
-     - +129.4 ps, +6.6 ps
+     - +120.1 ps, +10.8 ps
+     - +112.7 ps, +10.6 ps
    * - static IR drop, worst rail
      - 3%
      - 1.07% (7.5 mV)
-     - not judged
      - 1.06% (7.4 mV)
    * - power on the bench workload (estimate)
      -
-     - 55.7 mW
-     - not judged
-     - 56.2 mW
+     - 55.8 mW
+     - 56.3 mW
 
-Cell counts come from synthesis, the routed cells and utilization from
-``scripts/utilization.py`` on the final DEF, and the latest arrival and skew
-from ``scripts/clock_report.sh`` on the final SPEF, with the limits' driver on
-the clock pin. The mean register arrivals are from the views, counted from an
-ideal edge at the clock pin. Slack, IR drop and power are the sign-off
-command's. The views of the build of commit 5a8d00c were written by ``make
-views`` after the ECO round, one corner a session.
+Synthesized cells come from the synthesis log and the routed cells from
+``scripts/utilization.py`` on the final DEF. The utilization, latest arrival
+and skew are those of the project's own checks in each release run's log,
+the clock figures from ``scripts/clock_report.sh`` on the final SPEF with
+the functional SDC's driver on the clock pin. The mean register arrivals are
+from the views, counted from an ideal edge at the clock pin. Slack, IR drop
+and power are the sign-off command's. The views were written after the ECO
+round, one corner a session.
 
 Views
 -----
@@ -200,8 +193,7 @@ names.
        ``set_driving_cell``, from which the models are written)
      - ``views``
    * - scan chains
-     - ``cts/scan_chains.txt``, ordered by clock leaf at the clock tree stage
-       from ``place/scan_chains.txt``
+     - ``cts/scan_chains.txt``, restitched by clock leaf after the clock tree
      - ``cts``
 
 Each timing model is written in a session with only its own corner loaded,
@@ -302,13 +294,14 @@ the files of ``build/flow`` and ``build/hash``.
        from 0, counted northward on the west and east edges and eastward on
        the north and south edges
 
-In the base layout of the build of commit 5a8d00c the file lists 1,097 signal
-pins and 90 strap ends (26 on M8 at each of the west and east edges, 19 on M9
-at each of the north and south edges). The first signal pins lie at
-y = 1.284 um on the west and east edges, x = 100.476 um on the north edge and
-x = 1.404 um on the south edge, and the clock pins at x = 53.628 um (``clk``)
-and 54.300 um (``lite_clk``). The placed and the final DEF give the same file,
-and so does the flow-hash revision's final DEF of the same commit.
+In the base release run the file lists 1,097 signal pins and 90 strap ends
+(26 on M8 at each of the west and east edges, 19 on M9 at each of the north
+and south edges). The first signal pins lie at y = 1.284 um on the west and
+east edges, x = 100.476 um on the north edge and x = 1.404 um on the south
+edge, and the clock pins at x = 53.628 um (``clk``) and 54.300 um
+(``lite_clk``). The placed and the final DEF of that run give the same file.
+``make pin-order-check`` passed on the files of the two release runs, which
+are identical in all 1,187 edge shapes.
 
 Clocks
 ------
@@ -346,42 +339,47 @@ other way, and an earlier one from the other two.
      - ``lite_clk`` may lag by (ps)
      - ``lite_clk`` may lead by (ps)
    * - SS
-     - +6.8 / +467.5
-     - +160.5 / +151.6
-     - 6.8
-     - 160.5
+     - +12.2 / +497.8
+     - +156.6 / +156.0
+     - 12.2
+     - 156.6
    * - TT
-     - +13.2 / +647.0
-     - +92.3 / +447.1
-     - 13.2
-     - 92.3
+     - +15.7 / +665.8
+     - +89.4 / +453.3
+     - 15.7
+     - 89.4
    * - FF
-     - +19.8 / +746.6
-     - +52.3 / +607.4
-     - 19.8
-     - 52.3
+     - +20.6 / +761.8
+     - +46.4 / +615.5
+     - 20.6
+     - 46.4
 
 The slacks are register to register, after the uncertainty above, from the
-views of the build of commit 5a8d00c. The chip must therefore bring
-``lite_clk`` to its pin no more than 6.8 ps after ``clk`` and no more than
-52.3 ps before it, at every corner.
+views of the base release run. The chip must therefore bring ``lite_clk`` to
+its pin no more than 12.2 ps after ``clk`` and no more than 46.4 ps before it,
+at every corner. The flow-hash revision's views allow more at every corner, at
+least 35.2 ps of lag and 54.1 ps of lead, so the base revision's limits serve
+both.
 
 The chip's clock tree is balanced against the block's insertion delay. The
 port budgets count from the mean arrival of each clock at the block's
 registers, from an ideal edge at the clock pin, as the layout figures give it
 for each corner. The timing models carry the spread as well, in their clock
-tree path arcs. By the SS model a rising ``clk`` edge reaches the registers
-between 232.1 and 339.6 ps after an ideal edge at the pin, and ``lite_clk``
-between 326.9 and 337.8 ps.
+tree path arcs. By the base revision's SS model a rising ``clk`` edge reaches
+the registers between 252.9 and 374.0 ps after an ideal edge at the pin, and
+``lite_clk`` between 358.7 and 370.0 ps.
 
-Inside the block the ``lite_clk`` registers are 36.7 ps later than the ``clk``
-registers at SS, 11.8 ps later at TT and 3.4 ps earlier at FF. The clock tree
-stage delays ``lite_clk`` at its root with RVT buffers until its mean register
-arrival is no more than 8 ps ahead of that of ``clk``, because an early
-``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree and hold
-study record). On estimated wiring that stage left ``lite_clk`` 5.2 ps late at
-SS after eight buffers (``build/flow/cts/cts.log``). The offset is already in the slacks above, so
-the chip balances the two clock pins, not the two sets of registers.
+Inside the base revision the ``lite_clk`` registers are 46.1 ps later than the
+``clk`` registers at SS, 17.5 ps later at TT and 0.5 ps later at FF, and inside
+the flow-hash revision 23.0 ps later, 3.1 ps later and 9.1 ps earlier. The
+clock tree stage delays ``lite_clk`` at its root with RVT buffers until its
+mean register arrival is no more than 8 ps ahead of that of ``clk``, because
+an early ``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree
+and hold study record). On estimated wiring that stage left ``lite_clk``
+19.9 ps late at SS after nine buffers in the base revision and 2.3 ps early
+after eight in the flow-hash revision (``cts/cts.log``). The offset is already
+in the slacks above, so the chip balances the two clock pins, not the two sets
+of registers.
 
 Resets and the quiet period
 ---------------------------
@@ -461,7 +459,7 @@ delay, for the worst pin of each group. It comes before the clock
 uncertainty, the delay of the chip's own driver and the on-chip variation of
 the block's clock tree, which the chip's timing adds.
 
-.. list-table:: Setup at SS, mean arrival 295.5 ps (``clk``) and 332.2 ps (``lite_clk``)
+.. list-table:: Setup at SS, mean arrival 318.2 ps (``clk``) and 364.3 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -471,61 +469,61 @@ the block's clock tree, which the chip's timing adds.
      - locked (ps)
      - margin (ps)
    * - ``hdr_in_*`` inputs (322)
-     - ``hdr_in_tlast``
-     - 101.1
-     - 779.4
+     - ``hdr_in_tvalid``
+     - 98.4
+     - 759.4
      - 530
-     - +249.4
+     - +229.4
    * - ``hdr_out_tready``
      -
-     - 57.2
-     - 823.3
+     - 45.1
+     - 812.7
      - 530
-     - +293.3
+     - +282.7
    * - ``hdr_in_tready``
      -
-     - 707.9
-     - 763.6
+     - 716.7
+     - 777.5
      - 530
-     - +233.6
+     - +247.5
    * - ``hdr_out_*`` outputs (322)
      - ``hdr_out_tvalid``
-     - 661.8
-     - 809.7
+     - 686.3
+     - 807.9
      - 530
-     - +279.7
+     - +277.9
    * - ``lkup_req_ready``
      -
-     - 34.3
-     - 846.2
+     - 8.5
+     - 849.3
      - 650
-     - +196.2
+     - +199.3
    * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_tag[5]``
-     - -42.9
-     - 923.4
+     - ``lkup_rsp_data[51]``
+     - -44.5
+     - 902.3
      - 650
-     - +273.4
+     - +252.3
    * - ``lkup_req_*`` outputs (161)
      - ``lkup_req_valid``
-     - 694.7
-     - 776.8
+     - 758.0
+     - 736.2
      - 470
-     - +306.8
+     - +266.2
    * - ``s_axil_*`` inputs (65)
-     - ``s_axil_wvalid``
-     - -48.6
-     - 2,068.4
+     - ``s_axil_arvalid``
+     - -69.3
+     - 2,057.0
      - 1,180
-     - +888.4
+     - +877.0
    * - ``s_axil_*`` outputs (37)
      - ``s_axil_rvalid``
-     - 562.9
-     - 2,121.3
+     - 611.7
+     - 2,104.6
      - 1,180
-     - +941.3
+     - +924.6
 
-.. list-table:: Hold at FF, mean arrival 182.1 ps (``clk``) and 178.7 ps (``lite_clk``)
+.. list-table:: Hold at FF, mean arrival 194.8 ps (``clk``) and 195.3 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -533,53 +531,55 @@ the block's clock tree, which the chip's timing adds.
      - model hold or earliest clock-to-output (ps)
      - margin over a minimum delay of 0 (ps)
    * - ``hdr_in_*`` inputs (322)
-     - ``hdr_in_tvalid``
-     - 147.3
-     - +34.8
+     - ``hdr_in_tdata[20]``
+     - 149.9
+     - +44.9
    * - ``hdr_out_tready``
      -
-     - 140.0
-     - +42.1
+     - 139.6
+     - +55.2
    * - ``hdr_in_tready``
      -
-     - 300.9
-     - +118.8
+     - 311.7
+     - +116.9
    * - ``hdr_out_*`` outputs (322)
      - ``hdr_out_tdata[95]``
-     - 245.8
-     - +63.7
+     - 255.9
+     - +61.1
    * - ``lkup_req_ready``
      -
-     - 138.2
-     - +43.9
-   * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_data[70]``
-     - 145.8
-     - +36.3
-   * - ``lkup_req_*`` outputs (161)
-     - ``lkup_req_data[122]``
-     - 244.1
-     - +62.0
-   * - ``s_axil_*`` inputs (65)
-     - ``s_axil_araddr[3]``
-     - 148.4
-     - +30.3
-   * - ``s_axil_*`` outputs (37)
-     - ``s_axil_rdata[31]``
-     - 244.6
+     - 128.9
      - +65.9
+   * - ``lkup_rsp_*`` (137)
+     - ``lkup_rsp_data[38]``
+     - 147.2
+     - +47.6
+   * - ``lkup_req_*`` outputs (161)
+     - ``lkup_req_data[158]``
+     - 262.8
+     - +68.0
+   * - ``s_axil_*`` inputs (65)
+     - ``s_axil_wdata[18]``
+     - 164.8
+     - +30.5
+   * - ``s_axil_*`` outputs (37)
+     - ``s_axil_rdata[26]``
+     - 263.6
+     - +68.3
 
-The figures are from the views of the build of commit 5a8d00c
-(``python3 scripts/model_budgets.py --views build/flow/views --corners
-ss,tt,ff``). Every budget holds at every corner, the smallest setup margin
-being +196.2 ps at SS (``lkup_req_ready``) and the smallest hold margin
-+30.3 ps at FF (``s_axil_araddr[3]``). The models give no arc for the twelve
-AXI4-Lite pins that the block ignores or ties (``s_axil_awaddr[1:0]``,
-``s_axil_araddr[1:0]``, ``s_axil_wstrb``, ``s_axil_bresp`` and
-``s_axil_rresp``). A timing session on the same database and SS parasitics
-found no path from an input port to a macro pin or from a macro pin to an
-output port, so none of these figures rests on the macros' typical-only
-view.
+The figures are from the views of the base release run (``python3
+scripts/model_budgets.py --views build/flow/views --corners ss,tt,ff``). Every
+budget holds at every corner, the smallest setup margin being +199.3 ps at SS
+(``lkup_req_ready``) and the smallest hold margin +30.5 ps at FF
+(``s_axil_wdata[18]``). The flow-hash revision's views meet every budget at
+every corner as well, with the smallest margins +188.7 ps of setup at SS
+(``lkup_req_ready``) and +25.8 ps of hold at FF (``hdr_in_tdata[175]``). The
+models give no arc for the twelve AXI4-Lite pins that the block ignores or ties
+(``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wstrb``,
+``s_axil_bresp`` and ``s_axil_rresp``). A timing session on each release
+database with its SS parasitics found no path from an input port to a macro pin
+or from a macro pin to an output port, so none of these figures rests on the
+macros' typical-only view.
 
 Routing over the block
 ----------------------
@@ -610,15 +610,14 @@ group so that no via stack lands on a reserved track. M8 straps are 1.6 um
 wide and alternate every 5.4 um. The abstract gives every pin shape, and the
 pin order file gives each strap's position at the die edge.
 
-The chip must feed the block at its M9 supply pins. The block's static drop
-was judged with each net held at the full supply on those pins and came to
-1.07% (7.5 mV at 0.7 V) in the base revision and 1.06% (7.4 mV) in the
-flow-hash revision. The drops of the two levels add, so of a 3% budget per
-rail the block takes 1.07%, and 1.93% (13.5 mV) remains for the chip's grid up
+The chip must feed the block at its M9 supply pins. The block's static drop was
+judged with each net held at the full supply on those pins and came to 1.07%
+(7.5 mV at 0.7 V) in the base release run and 1.06% (7.4 mV) in the flow-hash
+release run. The drops of the two levels add, so of a 3% budget per rail the
+block takes at most 1.07%, and 1.93% (13.5 mV) remains for the chip's grid up
 to the M9 pins. The analysis takes the power of the bench workload with 3 mW
-added for each 256x128 bank and 2 mW for each 64x256 macro, the
-specification's figures, 55.7 mW in all for the base revision, so the drop is
-an estimate.
+added for each 256x128 bank and 2 mW for each 64x256 macro, the specification's
+figures, 55.8 mW in all for the base revision, so the drop is an estimate.
 
 Scan
 ----
@@ -660,39 +659,54 @@ rate rather than divided.
      - 116
      - true
 
-The lengths are those of the base layout of the build of commit 5a8d00c,
-13,283 scan flops in all. The flow-hash revision has 13,316 (flow-hash first
-build record). Every scan flop drives the chain from its inverting output, so
-a chain of odd length inverts. A load takes 878 shift cycles, 8.78 us at
-100 MHz. The four reset synchronizer flops are not scanned. The chains are
-stitched by the layout, so their contents and order change with every layout,
-while their ends and lengths stay. The chain file of the delivered layout
-lists, for each chain, its ports, clock, length and inversions, and then every
-flop in shift order.
+The lengths are those of the chain file of the base release run, 13,283 scan
+flops in all. Every scan flop drives the chain from its inverting output, so a
+chain of odd length inverts. A load takes 878 shift cycles, 8.78 us at 100 MHz.
+The flow-hash revision has 13,316 scan flops, 880 in each of chains 0 to 14, so
+none of its chains inverts and a load takes 880 shift cycles. The four reset
+synchronizer flops are not scanned. The layout stitches the chains by location
+at placement and deals the core flops out again by clock leaf after the clock
+tree, so their contents and order change with every layout, while their ends
+and lengths stay. The chain file of the delivered layout
+(``cts/scan_chains.txt``) lists, for each chain, its ports, clock, length and
+inversions, and then every flop in shift order.
 
 Sign-off status
 ---------------
 
-Both revisions have passed the whole sign-off from the committed sources: the
-base revision in run 3 of the Second sign-off record and the flow-hash
-revision in its first build record, whose ``frozen`` check held the outline,
-every pin and the pin order to the base revision's final DEF. The release
-carries three misses, each in ``signoff/pending`` and each a row of the
-layout figures above: the routed utilization against 46% (base) and about 50%
-(flow-hash), and the register clock skew and latest register arrival of
-``clk`` at SS against the plan's 40 ps and 300 ps.
+Both revisions have passed the whole sign-off from the committed sources in the
+release runs of commit 453bce8 (Release 1.0 sign-off record). The base revision
+passed 27 checks and the flow-hash revision 28, the extra one being its
+``frozen`` check, which held the outline, every pin and the pin order to the
+base revision's final DEF. The project's own checks run ahead of the sign-off
+command and fail on the misses below (utilization, the floorplan check's
+utilization item and the clock targets), so ``make signoff`` ends with an error
+status even though the sign-off command passes.
 
-The utilization was placed at 47.7% and grew with 11,487 hold buffers, most
-of them on scan shift hops between clock leaves (Second route and Clock tree
-and hold study records). The skew comes from the spread between clock-gate
-groups, and no tree setting tried met either clock target (Clock tree and
-hold study record). The build of commit 5a8d00c stitches the chains again by
-clock leaf after the tree, keeps delay cells out of slew repair and places
-each clock gate at the centre of its registers before the tree. It reads
-50.9% of utilization, 82.9 ps of skew and 370.0 ps of arrival.
+The release carries three misses, each in ``signoff/pending`` and each a row of
+the layout figures above: the routed utilization against 46% (base) and about
+50% (flow-hash), and the register clock skew and latest register arrival at SS
+against the plan's 40 ps and 300 ps. The clock check also misses at TT and FF.
+In the base revision ``clk`` reads 303.9 ps of insertion and 76.3 ps of skew at
+TT and 67.0 ps of skew at FF. In the flow-hash revision it reads 61.1 ps of
+skew at TT and 51.8 ps at FF, and its insertion at TT (273.8 ps) meets the
+target.
 
-Some figures were not judged in full. The DRC deck ran on 72 of the 360
-windows of the die, and markers in 14 rules that stock blocks break as well
-are not judged. Power and IR drop rest on the macros' stated power and their
-typical-only views, so they are estimates. Three mutants of the bench's draw
-survive (90% caught).
+The standard cells take 9,871 um2 of the 19,304 um2 of core less macros in the
+base revision and 10,001 um2 in the flow-hash revision. The flops, the logic
+from synthesis and the taps alone fill 44.9% of that area before any tree,
+repair or hold cell is added, so 46% is not reached with the base netlist in
+the frozen outline (Hold repair at its causes record, section Utilization). The
+skew comes from the spread between clock-gate groups, and no tree structure
+tried met either clock target (Clock tree and hold study record, section
+Structural attempts). Placing each clock gate at the centre of its registers
+was tried and taken out again, because on extracted parasitics it read 135.0 ps
+of skew and 422.4 ps of insertion at SS.
+
+Some figures were not judged in full. The DRC deck ran on 72 of the 360 windows
+of the die, and markers in 14 rules (13 in the flow-hash revision) that stock
+blocks break as well are not judged. Power and IR drop rest on the macros'
+stated power and their typical-only views, so they are estimates. In the
+flow-hash revision the RTL comparison is not a full proof, because 1,024 of its
+42,366 compare points rest on 20,000 random cycles. Three mutants of the
+bench's draw survive in each release run (93% caught).

@@ -109,3 +109,30 @@ over the core less the macros.
      - 0 judged
      - 53.9%
      - `Flow-hash revision, first build <hash_1.rst>`_
+   * - hold repair T3 to T7
+     - tree stage and global route; T7 routed (``build/ctsx21``)
+     - +57.4 to +112.2
+     - 0
+     - +10.0 to +10.8 (FF)
+     - 3 to 9 edges, 11 before the scan output fix
+     - 0 router markers (T7)
+     - 51.1% (T7)
+     - `Hold repair at its causes <hold_repair.rst>`_
+   * - clock attempts A1 to A8
+     - tree stage; A3, A6 and A7 routed or taken to global route
+     - n/a
+     - n/a
+     - n/a
+     - 117 and 159 edges (A7)
+     - n/a
+     - n/a
+     - `Clock tree and hold study <clock_study.rst>`_
+   * - release 1.0
+     - both revisions from a clean checkout of 453bce8, ``SIGNOFF PASS``
+     - +120.1 (base), +112.7 (flow-hash)
+     - 0
+     - +10.8, +10.6 (FF)
+     - 3 and 7 edges (base)
+     - 0 judged
+     - 51.1%, 51.8%
+     - `Release 1.0 sign-off <release_1.rst>`_

@@ -1,5 +1,5 @@
 # hold buffers of a layout by what they protect
-# usage: HOLD_DESIGN=stage.odb FLOW_BUILD=... laypnr -exit scripts/hold_classes.tcl
+# usage: HOLD_DESIGN=stage.odb FLOW_BUILD=build/flow $PNR scripts/hold_classes.tcl
 source [file join [file dirname [info script]] .. flow settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
