@@ -568,6 +568,12 @@ The hash revision was planned at about 8% more cells, about 680 um2 on the
 scan netlist, which would give about 50% in the same outline. As built it adds
 far less (section Flow-hash revision).
 
+Routed, the release runs of commit 453bce8 reach 51.1% in the base revision
+and 51.8% in the flow-hash revision (Release 1.0 sign-off record). The clock
+tree, repair and hold buffers add about six points to the 44.9% that the
+flops and logic of synthesis take, so the base target of 46% is missed in
+the frozen outline (Hold repair at its causes record).
+
 The core height of 142.56 um rules out the two-engine arrangement. A stack of
 three 64x256 memories is 140.4 um tall, and a macro that is not flush with a
 core edge must leave a 15 um channel, so the stack needs 155.4 um. The
@@ -1016,8 +1022,11 @@ following:
   measured arrival comes nearest 50 ps ahead of the mean register
 * delays ``lite_clk`` at its root with BUFx4 (RVT) buffers until its mean
   register arrival is within 8 ps of the mean of ``clk``
+* restitches the scan chains leaf net by leaf net (section Scan)
 * reads the constraints again on the built tree, keeps the port budgets'
-  reference registers, and repairs setup and then hold at SS and FF
+  reference registers, and repairs setup and then hold at SS and FF. Hold
+  repair holds the repair buffers at their size, and slew behind its new
+  delay cells is repaired with buffers
 
 The SRAM clock lead is the one written exception to the skew target. Every
 macro input needs 50 ps of hold (55 ps derated), and the address and write
@@ -1065,6 +1074,12 @@ misses both targets at SS (63.5 ps of skew at TT, 49.5 ps at FF). It is judged
 again on extracted parasitics. Port registers are kept within 30 ps of their
 clock's mean arrival.
 
+On the extracted parasitics of the release runs of commit 453bce8 (Release 1.0
+sign-off record) the check reads 92.1 ps of skew and 398.5 ps of insertion at
+SS in the base revision, and 77.3 ps and 361.6 ps in the flow-hash revision.
+Both targets stay open. The Clock tree and hold study record gives the tree
+settings and structural changes that were tried.
+
 Clock gates come from ``ppe_clock_gate`` (ICGx1_ASAP7_75t_R) on the register
 sets, the windows, the per-thread state and the descriptor array, with
 ``scan_en`` as the test enable. Synthesis keeps 236 clock gates in all
@@ -1091,41 +1106,47 @@ synchronized resets come from the pins, so those flops observe nothing, and a
 scan multiplexer on a first stage would put chain logic on a node that can be
 metastable.
 
-The chains are stitched after the first global placement. The ``clk`` flops are
-cut into 15 strips of equal count from west to east, and each strip runs up its
-west half and down its east half, so every chain starts and ends at the south
-edge. The ``lite_clk`` flops form a chain of their own, so no chain changes
-clock.
+The chains are stitched after the first global placement and stitched again
+after the clock tree. At placement the ``clk`` flops are cut into 15 strips of
+equal count from west to east, and each strip runs up its west half and down
+its east half, so every chain starts and ends at the south edge. After the
+tree the core flops are dealt out again leaf net by leaf net: the leaves in 15
+strips of equal flop count from west to east (a leaf on a border is split),
+each strip up its west half and down its east half, and each leaf's flops
+nearest first. Most shift hops then join flops of one leaf buffer, which need
+no hold delay. The output buffer of each chain stands by its port. The
+``lite_clk`` flops form a chain of their own, so no chain changes clock.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
-     - data at ``scan_out``
-   * - 0 to 10
+     - flops each, base
+     - flops each, flow-hash
+   * - 0 to 11
      - ``clk``
-     - 861
-     - inverted
-   * - 11 to 14
+     - 878
+     - 880
+   * - 12 to 14
      - ``clk``
-     - 860
-     - true
+     - 877
+     - 880
    * - 15
      - ``lite_clk``
      - 116
-     - true
+     - 116
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Every SDFH inverts, so a
-chain of odd length returns the inverse of the bit shifted in. The 13,027 scan
-flops and the chain lengths are from the stitch
-(``build/flow/place/scan_chains.txt``). The 16 chains cannot all be of nearly
-equal length, because the ``lite_clk`` domain has only 116 flops. The shift time
-is set by the longest chain, 861 cycles at 100 MHz (8.61 us) a load. The shift
-mode runs both clocks at 10 ns, in phase, with ``scan_en`` and ``scan_mode`` at 1.
-The scan shift simulation passes through all 16 chains on the placed netlist
-(15,549 bits, ``build/scan/NOTES.txt``).
+chain of odd length returns the inverse of the bit shifted in. The chain
+lengths are from the chain files of the release runs of commit 453bce8
+(``build/flow/cts/scan_chains.txt``), with 13,283 scan flops in the base
+revision and 13,316 in the flow-hash revision. The 16 chains cannot all be of
+nearly equal length, because the ``lite_clk`` domain has only 116 flops. The
+shift time is set by the longest chain, 878 cycles in the base revision and
+880 in the flow-hash revision, 8.78 and 8.80 us a load at 100 MHz. The shift mode runs both clocks at 10 ns, in phase, with ``scan_en`` and
+``scan_mode`` at 1. The scan shift simulation passes through all 16 chains on
+the final netlist of both release runs (15,837 and 15,868 bits).
 
 IR drop budget
 --------------
