@@ -1,5 +1,5 @@
 Clock tree and hold study
-========================
+=========================
 
 The clock tree stage was run again from the committed placement
 (``build/ctsx``, ``make FLOW_BUILD=build/ctsx THREADS=4 cts``), with each
