@@ -17,6 +17,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # cells kept out of the netlist
 # only DFFHQNx1-3 have SDFH twins for the scan swap; the smallest drives are

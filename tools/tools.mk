@@ -41,7 +41,7 @@ EQUIV_LIB_FILES = $(LIB_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(LIB_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
     OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(LIB_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
-  $(LIB_NLDM)/fakeram_256x128.lib $(LIB_NLDM)/fakeram7_64x256.lib
+  $(LIB_NLDM)/fakeram_256x128.lib $(LIB_NLDM)/fakeram7_64x256.lib $(LIB_NLDM)/fakeregfile_64x64.lib
 comma := ,
 EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIB_FILES),'$(lib)')))
 
