@@ -117,8 +117,8 @@ GDS_FILES := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 $(FINAL).gds: $(FINAL).def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-	  --gds $(GDS_FILES) --allow-empty 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(GDS_FILES) --allow-empty 'fake(ram|regfile).*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
 gds: $(FINAL).gds

@@ -27,8 +27,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # the macros have a typical view only, so they take twice the cell derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -3,6 +3,7 @@
  "files": [
   "build/hash/src/rtl/ppe_sram_256x128.sv",
   "build/hash/src/rtl/ppe_sram_64x256.sv",
+  "build/hash/src/rtl/ppe_regfile_64x64.sv",
   "build/hash/src/rtl/ppe_clock_gate.sv",
   "build/hash/src/rtl/ppe_reset_sync.sv",
   "build/hash/src/rtl/ppe_ifetch.sv",
@@ -74,7 +75,8 @@
  "model": "tb/ppe_model_pkg.sv",
  "macros": [
   "fakeram_256x128",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "fakeregfile_64x64"
  ],
  "platform": "asap7",
  "flow": {

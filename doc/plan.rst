@@ -329,10 +329,27 @@ Memories
      - 2
      - fakeram7_64x256
      - bank k word s: beat k of the header in egress slot s
+   * - descriptor store
+     - 1
+     - fakeregfile_64x64
+     - word s: descriptor of the header in egress slot s
 
-The macros are single ported with no write mask. The project's own simulation
+The SRAMs are single ported with no write mask. The project's own simulation
 models (``models/``) read in the cycle after the address when enabled without
 write, and give an unknown output after a write.
+
+The descriptor store is a register file with a write port and a read port,
+each with its own clock pin, and a bit write mask. Both clocks are ``clk`` and
+the mask is tied high. The kit's Verilog model of it has the ports of another
+memory, so the project writes its own: a write takes the masked bits at the
+rising edge of ``wclk``, a read returns the word held before the rising edge of
+``rclk``, and the output is unknown after a cycle without a read. The egress
+unit reads the head slot in every cycle, one cycle ahead of the release that
+takes the word. The head moves only with a second beat, two or more cycles
+before the next release, and a slot's descriptor is written before its second
+beat fills the slot, so the early read returns the word that the release
+would read. The register file's Liberty view gives 0.218 ns from the clock to
+the read data and 229.3 um2.
 
 Engine count
 ------------
@@ -364,8 +381,9 @@ commit fb5110e).
      - 40,048
 
 ``ENGINES`` is therefore 1, the default of ``ppe_tile``. The tile then carries
-nine macros rather than twelve (four instruction banks, the engine's three
-memories and the two egress banks), and its throughput is half the planned one:
+nine SRAMs rather than twelve (four instruction banks, the engine's three
+memories and the two egress banks), and the descriptor store's register file
+makes ten macros. Its throughput is half the planned one:
 one packet per 32 cycles or less, which the locked goal allows, since it holds
 the product of the bench's cycles per packet and the engine count to 32 or less.
 
@@ -571,8 +589,19 @@ far less (section Flow-hash revision).
 Routed, the release runs of commit 453bce8 reach 51.1% in the base revision
 and 51.8% in the flow-hash revision (Release 1.0 sign-off record). The clock
 tree, repair and hold buffers add about six points to the 44.9% that the
-flops and logic of synthesis take, so the base target of 46% is missed in
-the frozen outline (Hold repair at its causes record).
+flops and logic of synthesis take, so the base target of 46% was missed in
+the frozen outline (Hold repair at its causes record). The largest group of
+flops, the egress descriptor store (4,096 flops and their read selects, 7.7
+points routed), then moved into the kit's 64x64 register file (Area inventory
+and Descriptor store records). With it the floorplan log reads 9,191 flops,
+6,063.0 um2 of cells (6,733.0 um2 after the scan swap) and 13,632.5 um2 of
+macros, and 37.1% planned utilization in the same outline.
+
+The outline is the tile's slot in the array, so the routed utilization is
+bounded from above. The base revision must route at 46.0% or less. The
+flow-hash revision's "about 50%" is taken as 50% with a band of 2 points, so
+it must route at 52.0% or less. A figure under the target is reported and
+passes (``utilization_bounds`` in ``flow/settings.tcl``).
 
 The core height of 142.56 um rules out the two-engine arrangement. A stack of
 three 64x256 memories is 140.4 um tall, and a macro that is not flush with a
@@ -622,18 +651,26 @@ coordinates in um, and the core spans x 1.08 to 230.472 and y 1.08 to
      -
      -
      - egress channel, 15.01 um
+   * - 165.49 to 173.85
+     - descriptor store, 85.18 to 113.18, on bank 3
+     - R0, west
+     - egress unit and the engine's descriptor registers to the west
    * - 197.22 to 230.47
      - egress banks 0 and 1, 96.84 to 143.64 and 50.04 to 96.84
      - R0, west
      - egress output stage below the banks, along the header-out pins
 
-The signal pins of both macro types lie on M4 along one long edge, at x = 0 in
+The signal pins of every macro type lie on M4 along one long edge, at x = 0 in
 R0, so R0 faces its pins west and MY east. The header windows face the ingress
 strip, and the lookup results and contexts face the engine. The instruction
 banks stand as two back-to-back pairs with a 15 um inner channel between
 them (x 133.77 to 148.77). Bank 0 faces the engine channel, banks 1 and 2 face
 the inner channel, and bank 3 faces the egress channel. The egress banks face
-the egress channel and stand flush with the north and east core edges.
+the egress channel and stand flush with the north and east core edges. The
+descriptor store stands on bank 3, two M4 pitches above it, and faces the open
+rows west of it. Flush with the north edge its pins would miss the M4 grid of
+the other macros, and in the south-east corner its write data crossed the bank
+column and overflowed bank 0's pin edge on the first global route.
 
 Macros are placed in R0 or MY only, flush with the core edge or with each other,
 or with a channel of at least 15 um. The script stops on any other gap, an
@@ -642,8 +679,9 @@ cut, which is the placement keep-out, and the macro grid uses the same halo.
 
 In the placed design of the First placement run record the engine's fetch
 address registers sit in the inner bank channel, where the F1 stage reaches all
-four banks. The egress descriptor array fills the area above banks 2 and 3, the
-egress channel and the area below the egress banks. The open area south of the
+four banks. The egress descriptor array filled the area above banks 2 and 3, the
+egress channel and the area below the egress banks, until it moved into the
+register file. The open area south of the
 engine memories holds the operand registers, the datapath and the control
 registers, next to the AXI4-Lite pins. The lookup request queue and output
 registers are placed west of the banks, near the engine, and not under the
@@ -1017,8 +1055,9 @@ following:
 
 * builds the tree with LVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx16f), a
   skew target of 30 ps and sink clusters of 48, with clock wires on M5
-* takes the nine memory clock pins off the tree first, and afterwards drives
-  each through a BUFx4 of its own beside the pin from the tree net whose
+* takes the clock pins of the ten memories off the tree first (both of the
+  register file's), and afterwards drives each memory through a BUFx4 of its
+  own beside the pins from the tree net whose
   measured arrival comes nearest 50 ps ahead of the mean register
 * delays ``lite_clk`` at its root with BUFx4 (RVT) buffers until its mean
   register arrival is within 8 ps of the mean of ``clk``
@@ -1081,7 +1120,7 @@ Both targets stay open. The Clock tree and hold study record gives the tree
 settings and structural changes that were tried.
 
 Clock gates come from ``ppe_clock_gate`` (ICGx1_ASAP7_75t_R) on the register
-sets, the windows, the per-thread state and the descriptor array, with
+sets, the windows and the per-thread state, with
 ``scan_en`` as the test enable. Synthesis keeps 236 clock gates in all
 (``build/flow/STATUS.txt``). Every gate in front of registers with a synchronous
 reset is also opened by its domain's synchronized reset, so a reset reaches the
@@ -1166,14 +1205,23 @@ and belongs to the chip, since the drops of the levels add.
      - 12
    * - five 64x256 macros at 2 mW (the specification's figure)
      - 10
+   * - the 64x64 register file at 4.7 mW (derived below)
+     - 4.7
    * - standard cells and clock tree at 850 MHz (estimate, no power run yet)
      - 20
    * - total
-     - 42, so 60 mA a rail
+     - 46.7, so 67 mA a rail
+
+The requirements give no power for the register file. Its figure is taken
+from the kit's Liberty view: 1.345 pJ on each edge of each of its two clock
+pins, both toggling at 850 MHz, is 4.57 mW, and its leakage is 0.13 mW. This
+is an upper bound, since the view charges a clock edge whether or not the port
+is enabled, and it is set as ``macro_mw`` in ``signoff/ppe_tile.common.toml``
+beside the specification's figures.
 
 The cell estimate is the two-engine plan's, kept because the one-engine tile
 has about the cell count that plan expected (46,231 against 48,000). With
-60 mA the grid must have an effective resistance under 21 / 60 = 0.35 ohm from
+67 mA the grid must have an effective resistance under 21 / 67 = 0.31 ohm from
 the M9 pins to the worst point. The budget is split by grid level:
 
 .. list-table::

@@ -36,16 +36,19 @@ detailed_placement
 puts "cts: $buffered ports buffered"
 
 # memories off the tree
-# the tree builder would give the nine memories a tree of their own, clocked
-# far ahead of the registers, so they are hung on the register tree afterwards
+# the tree builder would give the memories a tree of their own, clocked far
+# ahead of the registers, so they are hung on the register tree afterwards
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $memory_clock_pin]
-  dict set memory_clocks [$inst getName] [[$iterm getNet] getName]
-  $iterm disconnect
+  foreach pin $memory_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    dict lappend memory_clocks [$inst getName] $pin
+    $iterm disconnect
+  }
 }
-puts "cts: [dict size $memory_clocks] memory clock pins taken off the tree"
+puts "cts: clock pins of [dict size $memory_clocks] memories taken off the tree"
 
 # register clock pins of a clock, through gates and buffers
 proc register_clock_pins {port} {
@@ -152,9 +155,10 @@ puts [format "cts: clk mean register arrival %.1f ps, memory target %.1f ps, %d 
 # tree net, whose wire to it costs about RC/2 of its length. The buffer is
 # tried on the nets that promise the target and kept on the one whose
 # measured arrival comes nearest.
-dict for {name -} $memory_clocks {
+dict for {name pins} $memory_clocks {
   set inst [$block findInst $name]
-  set iterm [$inst findITerm $memory_clock_pin]
+  set iterms [lmap pin $pins { $inst findITerm $pin }]
+  set iterm [lindex $iterms 0]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -171,9 +175,9 @@ dict for {name -} $memory_clocks {
     if {$best ne ""} { lappend scored $best }
   }
 
-  $iterm connect [lindex $scored 0 0]
+  foreach member $iterms { $member connect [lindex $scored 0 0] }
   set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$iterm getName /]] \
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [lmap member $iterms { $member getName / }] \
     -location [list [expr {$pin_x / $dbu + $side * 1.5}] [expr {$pin_y / $dbu}]] \
     -buffer_name memory_clock -net_name memory_clock
   set input ""
@@ -214,8 +218,8 @@ dict for {name -} $memory_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
-dict for {name -} $memory_clocks {
-  set arrival [get_property [get_pins $name/$memory_clock_pin] arrival_max_rise]
+dict for {name pins} $memory_clocks {
+  set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_max_rise]
   puts [format "cts: %s clock at %.1f ps after legalizing" $name $arrival]
 }
 

@@ -40,6 +40,7 @@ puts [format "floorplan: %d flops, cells %.1f um2, after scan %.1f um2, macros %
 # macros by role
 set banks {}
 set egress {}
+set descriptors {}
 set engine_memories {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -47,6 +48,8 @@ foreach inst [$block getInsts] {
   set path [string map {\\ {}} $name]
   if {$master eq $bank_master} {
     lappend banks $name
+  } elseif {$master eq $descriptor_master} {
+    lappend descriptors $name
   } elseif {$master eq $memory_master && [regexp $engine_pattern $path -> engine]} {
     set role ""
     foreach {candidate pattern} $role_patterns {
@@ -62,8 +65,9 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -dictionary $banks]
 set egress [lsort -dictionary $egress]
-if {[llength $banks] != 4 || [llength $egress] != 2} {
-  error "floorplan: expected 4 instruction banks and 2 egress banks, found [llength $banks] and [llength $egress]"
+if {[llength $banks] != 4 || [llength $egress] != 2 || [llength $descriptors] != 1} {
+  error "floorplan: expected 4 instruction banks, 2 egress banks and a descriptor store,\
+    found [llength $banks], [llength $egress] and [llength $descriptors]"
 }
 set bank [$db findMaster $bank_master]
 set bank_width [um [$bank getWidth]]
@@ -202,6 +206,14 @@ if {[llength $engines] == 2} {
   }
   set south_span [list $x0 $column_x]
 }
+
+# descriptor store
+# stacked on the east instruction bank with its pins to the west, where the
+# engine's descriptor registers and the open rows above the banks lie; at the
+# core's south edge its write data crowded the bank column's pin edge
+set east_bank [[$block findInst [lindex $banks 3]] getBBox]
+place_macro -macro_name [lindex $descriptors 0] \
+  -location [list [um [$east_bank xMin]] [expr {[um [$east_bank yMax]] + $stack_gap}]] -orientation R0 -exact
 
 # macro rules
 set macros {}

@@ -71,6 +71,8 @@ foreach inst [$block getInsts] {
   set path [string map {\\ {}} [$inst getName]]
   if {[$master getName] eq $bank_master} {
     set role bank
+  } elseif {[$master getName] eq $descriptor_master} {
+    set role descriptors
   } elseif {[regexp -nocase $egress_pattern $path]} {
     set role egress
   } else {
@@ -89,6 +91,7 @@ set role_styles {
   window  {2 {header windows}}
   result  {3 {lookup results}}
   egress  {4 {egress banks}}
+  descriptors {5 {descriptor store}}
 }
 
 # labels

@@ -7,7 +7,7 @@ set func_sdc $project/constraints/ppe_tile.func.sdc
 # kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+set macro_lefs [lmap macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} { string cat $platform/lef/$macro.lef }]
 
 # slow corner, as in synthesis
 set lib_dir $platform/lib/NLDM
@@ -19,7 +19,7 @@ foreach vt {LVT SLVT} {
     lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group].lib.gz
   }
 }
-lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_64x64.lib
 
 # cells barred from repair
 # RVT buffers and inverters are left to the clock tree
@@ -51,6 +51,7 @@ set signal_layers M2-M7
 # macro roles, by instance path
 set bank_master fakeram_256x128
 set memory_master fakeram7_64x256
+set descriptor_master fakeregfile_64x64
 set engine_pattern {engine\[([0-9]+)\]}
 set role_patterns {
   result  {result}
@@ -120,7 +121,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_max_skew 30
 set clock_sink_cluster 48
-set memory_clock_pin clk
+set memory_clock_pins {clk rclk wclk}
 set memory_clock_lead 50
 set port_buffer BUFx4_ASAP7_75t_L
 set memory_clock_trials 8

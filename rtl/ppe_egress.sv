@@ -38,7 +38,7 @@ module ppe_egress #(
   logic [1:0][255:0] bank_data;
   logic [255:0] release_beat;
   logic [63:0] filled;
-  logic [63:0][63:0] descriptor;
+  logic [63:0] head_desc;
   logic [5:0] head;
   logic releasing;
   logic need_second;
@@ -161,23 +161,21 @@ module ppe_egress #(
     end
   end
 
-  // descriptor array, one clock gate a slot
-  for (genvar slot = 0; slot < 64; slot++) begin : g_descriptor
-    logic slot_clk;
-    logic [63:0] slot_desc;
-
-    ppe_clock_gate u_gate (
-      .clk(clk),
-      .enable(write[0] && write_slot[0] == 6'(slot)),
-      .test_enable(scan_en),
-      .gated_clk(slot_clk)
-    );
-
-    always_ff @(posedge slot_clk)
-      slot_desc <= write_desc;
-
-    assign descriptor[slot] = slot_desc;
-  end
+  // descriptor store
+  // the head slot is read every cycle, one cycle ahead of the release that
+  // takes its word. The head moves only with a second beat, two cycles or
+  // more before the next release, and a slot's descriptor is written before
+  // its second beat marks it filled, so the early read returns the word that
+  // the release would have read.
+  ppe_regfile_64x64 u_descriptors (
+    .clk(clk),
+    .write(write[0]),
+    .write_address(write_slot[0]),
+    .write_data(write_desc),
+    .read(1'b1),
+    .read_address(head),
+    .read_data(head_desc)
+  );
 
   // one beat a cycle travels to the output stage by the east pins
   assign release_beat = second_arriving ? bank_data[1] : bank_data[0];
@@ -235,7 +233,7 @@ module ppe_egress #(
 
   // the descriptor goes with the first beat, zero with the second
   always_ff @(posedge user_clk)
-    hdr_out_tuser <= out_valid ? 64'd0 : descriptor[head];
+    hdr_out_tuser <= out_valid ? 64'd0 : head_desc;
 
   assign hdr_out_tvalid = out_valid && !rst;
 

@@ -105,7 +105,7 @@ def write_cell_models(source_dir, work, cells):
 
 
 def macro_models():
-    models = sorted(glob.glob(os.path.join(PROJECT, "models", "fakeram*.sv")))
+    models = sorted(glob.glob(os.path.join(PROJECT, "models", "fake*.sv")))
     if not models:
         raise CannotRun("no SRAM models in models/")
     return models

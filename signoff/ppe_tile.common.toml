@@ -18,13 +18,20 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
 
+# assumed power of the descriptor store for the drop analysis, from the
+# kit's model with both clock pins toggling every cycle (doc/plan.rst)
 [power]
+macro_mw = { fakeregfile_64x64 = 4.7 }
 mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -1,0 +1,23 @@
+module ppe_regfile_64x64 (
+  input clk,
+  input write,
+  input [5:0] write_address,
+  input [63:0] write_data,
+  input read,
+  input [5:0] read_address,
+  output [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk(clk),
+    .wen_in(write),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .rclk(clk),
+    .ren_in(read),
+    .raddr_in(read_address),
+    .rdata_out(read_data)
+  );
+
+endmodule
