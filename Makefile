@@ -206,11 +206,12 @@ model:
 SIGNOFF_CONFIG ?= signoff/ppe_tile.toml
 SIGNOFF_PICTURE ?= readme-picture
 SIGNOFF_JOBS ?= 8
+REVISION ?= base
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
-	scripts/own_checks.sh $(FLOW_BUILD); own=$$?; \
+	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION); own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
 	test $$own -eq 0 && test $$status -eq 0
 
@@ -235,7 +236,7 @@ hash-rtl: $(HASH_BUILD)/src/applied
 
 hash-%: hash-rtl
 	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_BUILD) RTL_FILES="$(HASH_RTL)" \
-	  SIGNOFF_CONFIG=signoff/ppe_tile_hash.toml SIGNOFF_PICTURE=picture $*
+	  SIGNOFF_CONFIG=signoff/ppe_tile_hash.toml SIGNOFF_PICTURE=picture REVISION=hash $*
 
 # pin order of the two revisions
 # the files are read and never built here, so a missing one fails the check
@@ -244,6 +245,14 @@ PIN_ORDER_HASH ?= $(HASH_BUILD)/views/ppe_tile.pins.csv
 .PHONY: pin-order-check
 pin-order-check:
 	$(PYTHON_EXE) scripts/pin_order_check.py $(PIN_ORDER_BASE) $(PIN_ORDER_HASH)
+
+# standard-cell area by unit and class, of the synthesized and the routed netlist
+.PHONY: area-inventory
+area-inventory:
+	$(PYTHON_EXE) scripts/area_inventory.py --netlist $(SYNTH_NETLIST) --def $(FLOW_BUILD)/floorplan/ppe_tile.def \
+	  --settings flow/settings.tcl --label "$(REVISION) revision, synthesis"
+	$(PYTHON_EXE) scripts/area_inventory.py --netlist $(FINAL).v --def $(FLOW_BUILD)/floorplan/ppe_tile.def \
+	  --settings flow/settings.tcl --label "$(REVISION) revision, routed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

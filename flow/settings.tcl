@@ -32,6 +32,8 @@ set barred_cells {
 
 # floorplan
 set utilization 0.46
+# routed bounds by revision, target and band in percent
+set utilization_bounds {base {46.0 0.0} hash {50.0 2.0}}
 # cell area that placement and repair add to the scan netlist, as measured
 set placement_growth 0.05
 set aspect 1.6

@@ -167,7 +167,6 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEFs (default: those named in the settings)")
     parser.add_argument("--planned-utilization", type=float, default=46.0,
                         help="percent: 46 for the base revision, 50 for the flow-hash revision")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="utilization tolerance, percentage points")
     args = parser.parse_args()
 
     report = Report()
@@ -223,10 +222,9 @@ def main():
     width, height = design.um(die[2] - die[0]), design.um(die[3] - die[1])
     report.item(abs(width / height - ASPECT) <= 0.005 * ASPECT,
                 f"die aspect: {width:.3f} x {height:.3f} um, {width / height:.4f}:1")
-    percent = 100.0 * share
-    report.item(abs(percent - target) <= args.tolerance,
-                f"utilization: {percent:.1f}% ({cell_area:.0f} um2 of cells in {core_area - macro_area:.0f} um2), "
-                f"{target:g}% +/- {args.tolerance:g}")
+    # the bound on this figure is the utilization check's
+    print(f"  note utilization: {100.0 * share:.1f}% ({cell_area:.0f} um2 of cells in "
+          f"{core_area - macro_area:.0f} um2), judged by scripts/utilization.py")
 
     print("macros")
     core = design.core()
