@@ -25,7 +25,7 @@ define stamp
 endef
 FORCE:
 
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(FUNC_SDC) tools/tools.mk $(LAYOUT_HOOK)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(FUNC_SDC) tools/tools.mk
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE

@@ -214,12 +214,8 @@ proc keep_reference_registers {} {
 # would otherwise turn a slew buffer into a delay cell too weak for its wire.
 # Slew and load behind the new delay cells are then repaired with buffers,
 # the delay cells held as they are.
-set hold_repair_options {}
-if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
-  source $::env(LAYOUT_HOOK)
-}
 proc repair_hold {margin args} {
-  global hold_cells hold_repair_options
+  global hold_cells
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
@@ -229,7 +225,7 @@ proc repair_hold {margin args} {
     }
   }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin {*}$hold_repair_options {*}$args
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $hold_cells
   foreach inst $held { $inst setDoNotTouch 0 }
 
