@@ -19,14 +19,11 @@ define run_synth
 	! grep -E '$(SYNTH_LOG_FAULTS)' $(1)/synth.log
 endef
 
-# options of the layout tool's own, read by the flow's settings
-LAYOUT_HOOK := $(TOOLS_DIR)/layout_hook.tcl
-
 # $(call run_layout,script,log[,more environment])
 define run_layout
 	@mkdir -p $(dir $(2))
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	  NETLIST=$(abspath $(SYNTH_NETLIST)) OMP_NUM_THREADS=$(THREADS) LAYOUT_HOOK=$(abspath $(LAYOUT_HOOK)) $(3) \
+	  NETLIST=$(abspath $(SYNTH_NETLIST)) OMP_NUM_THREADS=$(THREADS) $(3) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(2); tail -5 $(2); exit 1; }
 	! grep -E '$(LAYOUT_LOG_FAULTS)' $(2)
