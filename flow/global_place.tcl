@@ -32,8 +32,23 @@ foreach inst [$block getInsts] {
   create_blockage -region $region -soft
 }
 
+# engine channel
+# the channel between the engine memories' pin edge and bank 0's carries the
+# pins of three macros. With the descriptor store at the east edge the base
+# revision's first route overflowed 1,002 gcell edges there, so its cells
+# are held to a low density to leave room for their wires.
+set channel_west [expr {[[[$block findInst $engine_channel_west] getBBox] xMax] / double($dbu)}]
+set channel_east [expr {[[[$block findInst $engine_channel_east] getBBox] xMin] / double($dbu)}]
+set core [$block getCoreArea]
+set channel_blockage [create_blockage -region [list $channel_west [expr {[$core yMin] / double($dbu)}] \
+  $channel_east [expr {[$core yMax] / double($dbu)}]] -max_density $engine_channel_density]
+
 # timing-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# the fixed taps and row ends in the channel would fail the legalizer's
+# checks under the blockage, so it serves global placement only
+odb::dbBlockage_destroy $channel_blockage
 
 # chains stitched by location
 set ::scan_chain_file $build/place/scan_chains.txt

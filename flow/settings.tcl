@@ -101,6 +101,10 @@ set m9_width 1.6
 
 # placement
 set place_density 0.60
+# cell density in the engine channel during global placement, percent
+set engine_channel_west {g_engine\[0\].u_engine.u_context_ram.u_macro}
+set engine_channel_east {u_ifetch.g_bank\[0\].u_bank.u_macro}
+set engine_channel_density 30
 
 # scan
 set scan_chain_count 16
