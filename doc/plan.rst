@@ -1205,23 +1205,24 @@ and belongs to the chip, since the drops of the levels add.
      - 12
    * - five 64x256 macros at 2 mW (the specification's figure)
      - 10
-   * - the 64x64 register file at 4.7 mW (derived below)
-     - 4.7
+   * - the 64x64 register file at 0.5 mW (derived below)
+     - 0.5
    * - standard cells and clock tree at 850 MHz (estimate, no power run yet)
      - 20
    * - total
-     - 46.7, so 67 mA a rail
+     - 42.5, so 61 mA a rail
 
-The requirements give no power for the register file. Its figure is taken
-from the kit's Liberty view: 1.345 pJ on each edge of each of its two clock
-pins, both toggling at 850 MHz, is 4.57 mW, and its leakage is 0.13 mW. This
-is an upper bound, since the view charges a clock edge whether or not the port
-is enabled, and it is set as ``macro_mw`` in ``signoff/ppe_tile.common.toml``
-beside the specification's figures.
+The requirements give no power for the register file. The drop analysis
+adds each macro's assumed figure to the power that its Liberty view gives on
+the workload, and the register file's view charges 1.345 pJ on every edge of
+each of its two clock pins, 4.6 mW at 850 MHz with both toggling. Its assumed
+array power is the specification's 2 mW for the 64x256 memory scaled to a
+quarter of the bits, 0.5 mW, set as ``macro_mw`` in
+``signoff/ppe_tile.common.toml`` beside the specification's figures.
 
 The cell estimate is the two-engine plan's, kept because the one-engine tile
 has about the cell count that plan expected (46,231 against 48,000). With
-67 mA the grid must have an effective resistance under 21 / 67 = 0.31 ohm from
+61 mA the grid must have an effective resistance under 21 / 61 = 0.34 ohm from
 the M9 pins to the worst point. The budget is split by grid level:
 
 .. list-table::

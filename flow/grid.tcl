@@ -50,6 +50,20 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# descriptor store grid
+# the register file is narrower than the M5 pitch, so a single strap of each
+# net crossed it and carried its whole current, 47 mV of drop at sign-off.
+# Its own grid lays M5 straps at a fifth of the pitch over it.
+set descriptor_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $descriptor_master} { lappend descriptor_instances [$inst getName] }
+}
+define_pdn_grid -name descriptor -macro -instances $descriptor_instances -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid descriptor -layer M5 -width $m5_width -spacing 0.072 -pitch [expr {$m5_pitch / 5}] -offset 0.3
+add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
+
 pdngen -failed_via_report $build/floorplan/failed_vias.rpt
 
 # lookup bus reservation

@@ -28,10 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
 
-# assumed power of the descriptor store for the drop analysis, from the
-# kit's model with both clock pins toggling every cycle (doc/plan.rst)
+# assumed array power of the descriptor store, added to its Liberty power
+# in the drop analysis: the specification's 64x256 figure scaled to a quarter
+# of the bits (doc/plan.rst, IR drop budget)
 [power]
-macro_mw = { fakeregfile_64x64 = 4.7 }
+macro_mw = { fakeregfile_64x64 = 0.5 }
 mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
