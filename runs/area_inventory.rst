@@ -123,14 +123,15 @@ Three findings decide what can be recovered:
   descriptor flop a gate of its own at D (358 um2 in synthesis, 13 um2 at
   the routed D pins, where repair has rebuilt the net).
 * The 5,050 QN inverters (1.22 points) sit where a reader needs the true
-  value. Storing a register inverted changes its contents, which the locked
-  bench and the register-for-register equivalence check both compare, so
-  they stay.
+  value, spread over many register groups. Synthesis keeps every register's
+  polarity so that the equivalence check can pair registers one for one, so
+  folding them means storing each chosen register inverted in the RTL and
+  rewriting its readers.
 
-Clock gating has nothing left to take and QN polarity and the port-input
+Clock gating has nothing left to take, and QN polarity and the port-input
 hold buffers could give under two points together, while 46% needs five. The
-descriptor store therefore moves into the kit's two-port 64x64 register file
-(Descriptor store record).
+descriptor store therefore moved first into the kit's two-port 64x64 register
+file (Descriptor store record). The QN polarity change was not attempted.
 
 The flow-hash revision was not inventoried. Its synthesis differs from the
 base by 1.6% of the cells (Flow-hash revision record).

@@ -127,6 +127,27 @@ gates of these registers one tree level higher. At the tree stage the header
 input's buffers fell from 486 to 364, but on global routes the port inputs
 took 1,313 against 1,223, and the change was taken out.
 
+The padding was measured later on the release layout. The release database
+of the tree stage was read again before repair, with both corners loaded. The
+header-input registers hang on the two input clock gates, 7 and 8 levels
+above the gates and 2 below, and their capture clock sits within 8 ps of the
+mean register arrival at FF, so the registers are neither late nor far from
+their pins (28 um for the header input, 5 um for the lookup response). The
+35 ps at FF is the early-late spread of two whole clock paths with no credit
+for the shared part. Before repair on global routes only 28 header-input ends
+and no lookup-response end were under the 10 ps margin, yet the repair added
+742 delay cells on port inputs, 737 of them on ends that already met the
+margin. The layout tool's hold repair pads such ends by default.
+
+A trial repaired only real misses through a hook of the layout tool (an
+option of its own, so the hook lived in ``tools/``). On the release placement
+it took the hold buffers at global route from 4,175 to 1,594 (port inputs
+1,504 to 754) with hold at +27.0 ps (SS) and +10.0 ps (FF) and setup 7.6 ps
+lower. The trial build was not routed further. With the descriptor store's
+first floorplans the same hook left fast-corner hold at -7.6 ps on 36 ends
+after the repaired netlist was routed again, where the padded repair keeps a
+margin, so it was taken out again (Descriptor store record).
+
 Utilization
 -----------
 
