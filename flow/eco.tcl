@@ -92,8 +92,30 @@ proc stronger_drivers {pins} {
   return $changed
 }
 
+# input ports that reach logic
+# the tree stage buffers every port that meets logic, but a port that met
+# only a repair buffer then can meet logic again after later repairs
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getIoType] ne "INPUT"} continue
+    if {[$term getName] in {clk lite_clk}} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $term
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 remove_fillers
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set slow [slew_pins $reports]
   set hold [worst_hold]
@@ -101,9 +123,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach path [find_timing_paths -corner ss -path_delay max -group_path_count 1] {
     set setup [expr {min($setup, [get_property $path slack])}]
   }
-  puts [format "eco: round %d, %d pins over their slew limit, setup %.1f ps, hold %.1f ps" \
-    $round [llength $slow] $setup $hold]
-  if {![llength $slow] && $setup >= 0 && $hold >= 0} break
+  set ports [unbuffered_ports]
+  puts [format "eco: round %d, %d pins over their slew limit, setup %.1f ps, hold %.1f ps, %d ports on logic" \
+    $round [llength $slow] $setup $hold [llength $ports]]
+  if {![llength $slow] && $setup >= 0 && $hold >= 0 && ![llength $ports]} break
 
   set before [net_pins]
   set masters [dict create]
@@ -111,6 +134,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # port buffers beside their pins
+  foreach term $ports {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer -net [[$term getNet] getName] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    puts "eco: port [$term getName] buffered"
+  }
+  set port_buffers [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] port_buffer*]
+  if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 
   # repair
   # new buffers only where no driver could be made stronger, since their own
