@@ -651,14 +651,14 @@ coordinates in um, and the core spans x 1.08 to 230.472 and y 1.08 to
      -
      -
      - egress channel, 15.01 um
+   * - 165.49 to 173.85
+     - descriptor store, 85.18 to 113.18, on bank 3
+     - R0, west
+     - egress unit and the engine's descriptor registers to the west
    * - 197.22 to 230.47
      - egress banks 0 and 1, 96.84 to 143.64 and 50.04 to 96.84
      - R0, west
      - egress output stage below the banks, along the header-out pins
-   * - 222.11 to 230.47
-     - descriptor store, 21.86 to 49.86, under egress bank 1
-     - R0, west
-     - egress output stage to the west
 
 The signal pins of every macro type lie on M4 along one long edge, at x = 0 in
 R0, so R0 faces its pins west and MY east. The header windows face the ingress
@@ -667,13 +667,12 @@ banks stand as two back-to-back pairs with a 15 um inner channel between
 them (x 133.77 to 148.77). Bank 0 faces the engine channel, banks 1 and 2 face
 the inner channel, and bank 3 faces the egress channel. The egress banks face
 the egress channel and stand flush with the north and east core edges. The
-descriptor store stands flush with the east edge, 80 nm under egress bank 1,
-which puts its pins on the banks' M4 grid, and faces the egress output stage.
-Two other places were routed first. In the south-east corner of the core its
-write data crossed the bank column and overflowed bank 0's pin edge (12 gcell
-edges). On top of bank 3 it cut the rows above the bank column that carry the
-engine's wires east, and the flow-hash revision overflowed 44 gcell edges at
-bank 0's pin edge (Descriptor store record).
+descriptor store stands on bank 3, two M4 pitches above it, and faces the open
+rows west of it. Flush with the north edge its pins would miss the M4 grid of
+the other macros. In the south-east corner of the core its write data crossed
+the bank column and overflowed bank 0's pin edge, and flush with the east
+edge under egress bank 1 its ground current ran 10 um along M6 to the die's
+last VSS strap on M9, 6.4% of drop (Descriptor store record).
 
 Macros are placed in R0 or MY only, flush with the core edge or with each other
 (a stack leaves at most two M4 pitches), or with a channel of at least 15 um. The script stops on any other gap, an
@@ -693,9 +692,9 @@ lookup pins.
 During global placement the cells of the engine channel (x 82.58 to 100.33)
 are held to 30% density by a partial placement blockage, which is removed
 before legalization. The channel carries the pins of the context and result
-memories and of bank 0, and without the limit the base revision with the
-descriptor store at the east edge overflowed 1,002 gcell edges there on its
-first global route.
+memories and of bank 0. Without the limit the flow-hash revision overflowed
+116 gcell edges at bank 0's pin edge on its first global route, and with the
+store at the east edge the base revision overflowed 1,002 in the channel.
 
 Wiring across the bank column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

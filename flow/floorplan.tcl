@@ -208,16 +208,13 @@ if {[llength $engines] == 2} {
 }
 
 # descriptor store
-# flush with the east edge under the lower egress bank, pins to the west,
-# where the egress output stage lies. On top of bank 3 it cut the rows above
-# the bank column that carry the engine's wires east, and the flow-hash
-# revision's first route overflowed 44 gcell edges at bank 0's pin edge.
-# The gap to the bank keeps its pins on the other macros' M4 grid.
-set descriptor [$db findMaster $descriptor_master]
-set lower_egress [[$block findInst [lindex $egress 1]] getBBox]
+# stacked on the east instruction bank with its pins to the west, under a VSS
+# M9 strap and 5 um from a VDD one. Flush with the east edge its VSS current
+# ran 10 um along M6 to the last VSS strap of the die (6.4% of drop), and at
+# the core's south edge its write data crowded the bank column's pin edge.
+set east_bank [[$block findInst [lindex $banks 3]] getBBox]
 place_macro -macro_name [lindex $descriptors 0] \
-  -location [list [expr {$x1 - [um [$descriptor getWidth]]}] \
-    [expr {[um [$lower_egress yMin]] - $descriptor_gap - [um [$descriptor getHeight]]}]] -orientation R0 -exact
+  -location [list [um [$east_bank xMin]] [expr {[um [$east_bank yMax]] + $stack_gap}]] -orientation R0 -exact
 
 # macro rules
 set macros {}

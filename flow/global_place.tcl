@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
 
 # engine channel
 # the channel between the engine memories' pin edge and bank 0's carries the
-# pins of three macros. With the descriptor store at the east edge the base
-# revision's first route overflowed 1,002 gcell edges there, so its cells
-# are held to a low density to leave room for their wires.
+# pins of three macros, and the first routes of the descriptor store's
+# floorplans overflowed there or at bank 0's pin edge (1,002 and 116 gcell
+# edges), so its cells are held to a low density to leave room for wires.
 set channel_west [expr {[[[$block findInst $engine_channel_west] getBBox] xMax] / double($dbu)}]
 set channel_east [expr {[[[$block findInst $engine_channel_east] getBBox] xMin] / double($dbu)}]
 set core [$block getCoreArea]

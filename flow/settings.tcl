@@ -54,8 +54,6 @@ set signal_layers M2-M7
 set bank_master fakeram_256x128
 set memory_master fakeram7_64x256
 set descriptor_master fakeregfile_64x64
-# 80 nm under the egress bank, so that its pins fall on the banks' M4 grid
-set descriptor_gap 0.080
 set engine_pattern {engine\[([0-9]+)\]}
 set role_patterns {
   result  {result}

@@ -88,12 +88,15 @@ flow-hash revision's wires crowded M6 over bank 0's west edge instead. At the
 east edge the base revision's placement filled the engine channel, which
 carries the pins of the context and result memories and of bank 0, and
 demand reached 145% near the context memory's corner (79.8, 51.3 um).
-Changing the placement density moved the trouble rather than curing it. The
-last row is the layout kept: the store flush with the east edge, 80 nm under
-egress bank 1, and a partial blockage that holds the engine channel's cells
-to 30% density during global placement. At global route it gave setup
-+88.9 ps (SS) and hold +10.0 ps (FF) in the base revision, +65.6 ps and
-+10.4 ps in the flow-hash revision.
+Changing the placement density moved the trouble rather than curing it. A
+partial blockage that holds the engine channel's cells to 30% density during
+global placement cured both places. The last row (east edge) routed best,
+with setup +88.9 ps (SS) and hold +10.0 ps (FF) at global route in the base
+revision and +65.6 ps and +10.4 ps in the flow-hash revision, but its
+sign-off failed the drop check (next section). The layout kept is the row
+before it: the store on bank 3 with the channel limit, at +26.7 ps and
++8.8 ps in the base revision and +36.7 ps and +10.4 ps in the flow-hash
+revision on global routes.
 
 Both clock pins of the register file hang on the register tree with the other
 memories, about 50 ps ahead of the mean register.
@@ -110,6 +113,19 @@ its Liberty view, although sign-off adds the assumed figure to the Liberty
 power, which made 9.4 mW. The store now has a power grid of its own with M5
 straps at a fifth of the pitch, and an assumed array power of 0.5 mW (plan,
 IR drop budget).
+
+The second sign-off, with the store flush with the east edge, passed VDD and
+failed VSS at 6.43% (45 mV at the register file). The M9 straps of the two
+nets alternate every 12.3 um, the east edge lies under a VDD strap, and the
+nearest VSS strap is 10 um west of the store's centre with none beyond it, so
+the ground current ran along two M6 straps (3.7 mA each). On bank 3 the store
+lies under a VSS strap and 5 um from a VDD one. The drop check alone, run by
+sign-off on the four-thread trial build of that floorplan
+(``--only ir``), read 2.77% (19.4 mV) for the base revision.
+The same sign-off also failed the electrical check on ``rst_n``, which
+reached logic without a port buffer. The tree stage had left the port alone
+because it met only a repair buffer, and later repairs put logic on it again,
+so the repair round on the routed database now buffers such ports.
 
 Before and after
 ----------------
