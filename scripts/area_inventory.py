@@ -46,6 +46,7 @@ def flop_kind(name):
 
 class Netlist:
     def __init__(self, path, macros):
+        self.macros = macros
         text = layout_files.open_text(path).read()
         text = re.sub(r"//[^\n]*", "", text)
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -88,6 +89,13 @@ class Netlist:
                 elif direction == "INPUT":
                     self.loads[net].append((name, pin))
 
+    def output_net(self, name):
+        master, pins = self.cells[name]
+        for pin, net in pins.items():
+            if self.macros[master].pins.get(pin, [""])[0] == "OUTPUT":
+                return net
+        return None
+
     def net(self, net):
         seen = 0
         while net in self.alias and seen < 16:
@@ -103,12 +111,7 @@ def classify(netlist, macros):
     gates = {name for name, (master, _) in cells.items() if master.startswith("ICG")}
     blocks = {name for name, (master, _) in cells.items() if macros[master].kind.startswith("BLOCK")}
 
-    def output_net(name):
-        master, pins = cells[name]
-        for pin, net in pins.items():
-            if macros[master].pins.get(pin, [""])[0] == "OUTPUT":
-                return net
-        return None
+    output_net = netlist.output_net
 
     def driver(net):
         found = netlist.drivers.get(net)
@@ -213,13 +216,7 @@ def hold_class(netlist, macros, name, kinds):
                 return net
         return None
 
-    def output_net(inst):
-        master, pins = cells[inst]
-        for pin, net in pins.items():
-            if macros[master].pins.get(pin, [""])[0] == "OUTPUT":
-                return net
-        return None
-
+    output_net = netlist.output_net
     source = "none"
     net = input_net(name)
     for _ in range(64):
@@ -370,7 +367,7 @@ def main():
         if kind in ("macro", "filler"):
             continue
         table[unit[name]][kind if kind in columns else "rest"] += area(name)
-    for name in sorted(table, key=lambda key: -sum(table[key].values())):
+    for name in sorted(table, key=lambda key: (-round(sum(table[key].values()), 3), key)):
         row = table[name]
         value = sum(row.values())
         print(f"{name:<19}" + "".join(f"{row[kind]:>9.1f}" for kind in columns) + f"{row['rest']:>9.1f}"
@@ -389,7 +386,7 @@ def main():
             found = netlist.drivers.get(pins.get("D"))
             if found and kinds.get(found[0]) in ("hold mux at D", "other D logic"):
                 dcell[group_of(name)] += area(found[0])
-    for group in sorted(groups, key=lambda key: -sum(groups[key].values()))[:args.groups]:
+    for group in sorted(groups, key=lambda key: (-round(sum(groups[key].values()), 3), key))[:args.groups]:
         kinds_text = ", ".join(f"{kind} {value:.1f}" for kind, value in sorted(groups[group].items()))
         print(f"  {group:<48}{counts[group]:>6} flops  {sum(groups[group].values()):>8.1f} um2 ({kinds_text});"
               f" D cells {dcell[group]:.1f} um2")
