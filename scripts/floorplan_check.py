@@ -339,7 +339,7 @@ def main():
     if report.failures:
         print(f"FAIL floorplan check: {len(report.failures)} items ({', '.join(report.failures[:6])})")
         return 1
-    print(f"PASS floorplan check: utilization {percent:.1f}%, {len(boxes)} macros, {len(design.pins)} pins, "
+    print(f"PASS floorplan check: utilization {100.0 * share:.1f}%, {len(boxes)} macros, {len(design.pins)} pins, "
           f"{len(chains)} chains")
     return 0
 
