@@ -136,3 +136,31 @@ over the core less the macros.
      - 0 judged
      - 51.1%, 51.8%
      - `Release 1.0 sign-off <release_1.rst>`_
+   * - area inventory
+     - synthesized and routed netlists of release 1.0, by unit and class
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51.13 points routed
+     - `Area inventory <area_inventory.rst>`_
+   * - descriptor store trials
+     - global route of both revisions, ten placements and settings; two
+       routed sign-offs of the base revision
+     - +26.7 to +88.9 (global route)
+     - 0
+     - +8.8 to +10.7 (FF, global route)
+     - 0 to 1,352 edges
+     - 0 judged (sign-offs)
+     - 41.4% to 41.7%
+     - `Descriptor store <descriptor_store.rst>`_
+   * - release 1.1
+     - both revisions from a clean checkout of 3aa95e4, ``SIGNOFF PASS``
+     - +49.8 (base), +42.5 (flow-hash)
+     - 0
+     - +9.3, +8.9 (FF)
+     - 8 and 3 edges
+     - 0 judged
+     - 41.4%, 43.3%
+     - `Release 1.1 sign-off <release_1_1.rst>`_

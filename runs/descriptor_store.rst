@@ -130,9 +130,9 @@ so the repair round on the routed database now buffers such ports.
 Before and after
 ----------------
 
-Base revision, eight threads. Before is the release build of commit 453bce8.
-After is the build of commit 1eec7f3, whose RTL and layout scripts are those
-of commit 21b76cd.
+Base revision, eight threads, both from clean checkouts: before is the
+release 1.0 build of commit 453bce8, after the release 1.1 build of commit
+3aa95e4.
 
 .. list-table::
    :header-rows: 1
@@ -152,28 +152,24 @@ of commit 21b76cd.
    * - planned utilization (floorplan log)
      - 46.0%
      - 37.1%
-   * - global route: setup / hold at SS, hold at FF
-     - +95.6 / +28.8 / +10.2 ps
-     - +68.7 / +33.6 / +10.0 ps
-   * - global route: gcell edges over the reserve
-     - 7
-     - 2
-   * - global route: utilization
-     - 51.1%
-     - 41.6%
+   * - global route: gcell edges over the reserve, first route / after repair
+     - 3 / 7
+     - 8 / 8
+   * - routed: setup at SS, hold at FF (sign-off)
+     - +120.1 ps, +10.8 ps
+     - +49.8 ps, +9.3 ps
    * - routed: hold buffers
      - 4,175
-     - 3,678
+     - 3,641
    * - routed: utilization
      - 51.1%
-     - 41.6%
-
-Setup at SS is 27 ps lower at global route. The worst paths after routing are
-the branch loop from the operand registers to the fetch address (+76.3 ps in
-the flow's own report), which the change does not touch, so the loss comes
-from the new placement rather than from the register file. Hold buffers by
-class after the change are 493 on scan shift paths, 1,227 on port inputs,
-1,893 behind logic, 19 into memories and 46 between flops.
+     - 41.4%
+   * - workload power (sign-off)
+     - 55.8 mW
+     - 60.0 mW
+   * - static drop, worst rail
+     - 1.07%
+     - 2.77%
 
 The routed area by class (``make area-inventory``) moves as follows:
 
@@ -185,18 +181,21 @@ The routed area by class (``make area-inventory``) moves as follows:
      - after (um2)
    * - flop
      - 4,861.7
-     - 3,367.1
+     - 3,364.2
    * - read select
      - 1,822.7
-     - 1,473.3
+     - 1,539.5
    * - clock tree
      - 290.9
-     - 190.2
+     - 174.2
+   * - repair buffer
+     - 608.3
+     - 608.0
    * - hold buffer
      - 267.1
-     - 239.5
+     - 246.1
    * - all standard cells
      - 9,870.9
-     - 7,935.0
+     - 7,903.4
 
 The sign-off figures of the new layout are in the Release 1.1 sign-off record.
