@@ -275,8 +275,9 @@ design already held, it was left alone.
        ``+test=core_reset`` (the bench's receiver after a reset that cut the
        egress).
 
-A reading of the closed layout of both revisions gave rows C1 to C4. Each was
-taken to its cause and re-run.
+A reading of the closed layout of both revisions gave rows C1 to C4, and the
+area work of release 1.1 rows C5 to C7. Each was taken to its cause and
+re-run.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +338,37 @@ taken to its cause and re-run.
      - ``+test=axil`` (counter reads checked exactly under traffic, and the
        drop counters read at random phases while they step every cycle); the
        sign-off mutant check.
+
+   * - C5
+     - serious
+     - The base revision routed at 51.1% against the specification's 46%.
+       An inventory of the netlist by class put 7.7 points in the egress
+       descriptor store (4,096 flops and their read selects), while the
+       arrays' hold muxes, which per-slot clock gates had already removed,
+       came to 0.47 points.
+     - The store is the kit's two-port 64x64 register file, read at the head
+       slot every cycle, stacked on bank 3 with M5 straps of its own; the
+       engine channel is held to 30% density in global placement.
+     - The locked bench at one to three engines; the release 1.1 runs
+       (41.4% and 43.3% routed).
+   * - C6
+     - moderate
+     - The register file's first sign-offs failed the drop check (6.78%,
+       then 6.43% at the east edge), because one M5 strap of each net
+       crossed it, its assumed power had been added twice, and at the east
+       edge the nearest VSS strap on M9 was 10 um away.
+     - Own M5 straps over the macro, an assumed array power of 0.5 mW
+       derived from the specification's figures, and the place on bank 3
+       under a VSS strap.
+     - Sign-off check ``ir`` in the release 1.1 runs (2.77%, 2.78%).
+   * - C7
+     - moderate
+     - A port whose only load at the tree stage was a repair buffer was left
+       unbuffered there, and later repairs put logic on it (``rst_n``,
+       sign-off check ``electrical``).
+     - The repair round on the routed database buffers every input port
+       that reaches logic.
+     - Sign-off check ``electrical`` in the release 1.1 runs.
 
 The following cases were worked through without a fault: the bundle fields
 (41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets
