@@ -3,12 +3,13 @@ Merlon-PPE integration notes
 
 Merlon-PPE is delivered as one hard block, ``ppe_tile``, built flat in ASAP7 at
 850 MHz. It holds one VLIW engine of 16 threads (``ENGINES`` = 1), the shared
-instruction store of four 256x128 banks, the engine's three 64x256 memories
-and two 64x256 egress banks, nine macros in all. Headers enter on the west
-edge and leave on the east edge in arrival order, lookups leave and return on
-the north edge, and the AXI4-Lite port, scan, clocks and resets sit on the
-south edge. What the block does at its ports is specified in the Merlon-PPE
-interface, and its implementation in the Merlon-PPE plan.
+instruction store of four 256x128 banks, the engine's three 64x256 memories,
+two 64x256 egress banks and a 64x64 register file for the egress descriptors,
+ten macros in all. Headers enter on the west edge and leave on the east edge in
+arrival order, lookups leave and return on the north edge, and the AXI4-Lite
+port, scan, clocks and resets sit on the south edge. What the block does at its
+ports is specified in the Merlon-PPE interface, and its implementation in the
+Merlon-PPE plan.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ interface, and its implementation in the Merlon-PPE plan.
    * - core
      - 229.392 x 142.560 um, 1.08 um inside the die on each side
    * - macros
-     - 4 fakeram_256x128, 5 fakeram7_64x256
+     - 4 fakeram_256x128, 5 fakeram7_64x256, 1 fakeregfile_64x64
    * - signal layers
      - M2 to M7, with one third of the M7 tracks reserved for the chip
    * - supply
@@ -78,7 +79,7 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 The figures below depend on the layout and change with each build. They are
-from the release runs of commit 453bce8 (Release 1.0 sign-off record), whose
+from the release runs of commit 3aa95e4 (Release 1.1 sign-off record), whose
 views the sections below read.
 
 .. list-table::
@@ -90,51 +91,54 @@ views the sections below read.
      - flow-hash, release run
    * - synthesized cells
      - about 48,000, at most 96,000
-     - 46,899
-     - 47,652
+     - 40,213
+     - 41,001
    * - routed standard cells
      -
-     - 62,322
-     - 62,936
+     - 54,981
+     - 58,021
    * - standard-cell utilization, routed
-     - 46% (base), about 50% (flow-hash)
-     - 51.1%
-     - 51.8%
+     - at most 46.0% (base), at most 52.0% (flow-hash)
+     - 41.4%
+     - 43.3%
    * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - 318.2, 239.4, 194.8 ps
-     - 304.0, 227.7, 184.7 ps
+     - 282.8, 210.6, 170.2 ps
+     - 360.9, 268.8, 216.5 ps
    * - mean register arrival of ``lite_clk`` at SS, TT, FF
      -
-     - 364.3, 256.9, 195.3 ps
-     - 327.0, 230.8, 175.6 ps
+     - 293.3, 207.9, 158.8 ps
+     - 390.9, 275.1, 208.8 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
-     - 398.5 ps
-     - 361.6 ps
+     - 337.2 ps
+     - 424.2 ps
    * - latest register arrival of ``lite_clk`` at SS
      - 300 ps (the plan's)
-     - 380.4 ps
-     - 340.9 ps
+     - 307.8 ps
+     - 406.1 ps
    * - register skew of ``clk`` at SS
      - 40 ps (the plan's)
-     - 92.1 ps
-     - 77.3 ps
+     - 76.3 ps
+     - 89.5 ps
    * - setup slack at SS, hold slack at FF, every mode
      - no negative slack
-     - +120.1 ps, +10.8 ps
-     - +112.7 ps, +10.6 ps
+     - +49.8 ps, +9.3 ps
+     - +42.5 ps, +8.9 ps
    * - static IR drop, worst rail
      - 3%
-     - 1.07% (7.5 mV)
-     - 1.06% (7.4 mV)
+     - 2.77% (19.4 mV)
+     - 2.78% (19.5 mV)
    * - power on the bench workload (estimate)
      -
-     - 55.8 mW
-     - 56.3 mW
+     - 60.0 mW
+     - 61.1 mW
 
 Synthesized cells come from the synthesis log and the routed cells from
-``scripts/utilization.py`` on the final DEF. The utilization, latest arrival
+``scripts/utilization.py`` on the final DEF. The outline is the tile's slot in
+the array, so the routed utilization is bounded from above. The flow-hash
+revision's target of about 50% is taken as 50% with a band of 2 points, and a
+figure under the target is reported and passes. The utilization, latest arrival
 and skew are those of the project's own checks in each release run's log,
 the clock figures from ``scripts/clock_report.sh`` on the final SPEF with
 the functional SDC's driver on the clock pin. The mean register arrivals are
@@ -300,8 +304,9 @@ and south edges). The first signal pins lie at y = 1.284 um on the west and
 east edges, x = 100.476 um on the north edge and x = 1.404 um on the south
 edge, and the clock pins at x = 53.628 um (``clk``) and 54.300 um
 (``lite_clk``). The placed and the final DEF of that run give the same file.
-``make pin-order-check`` passed on the files of the two release runs, which
-are identical in all 1,187 edge shapes.
+The pin order check (``scripts/pin_order_check.py``, which ``make
+pin-order-check`` runs) passed on the files of the two release runs, which are
+identical in all 1,187 edge shapes.
 
 Clocks
 ------
@@ -339,47 +344,46 @@ other way, and an earlier one from the other two.
      - ``lite_clk`` may lag by (ps)
      - ``lite_clk`` may lead by (ps)
    * - SS
-     - +12.2 / +497.8
-     - +156.6 / +156.0
-     - 12.2
-     - 156.6
+     - +40.3 / +519.3
+     - +134.7 / +161.3
+     - 40.3
+     - 134.7
    * - TT
-     - +15.7 / +665.8
-     - +89.4 / +453.3
-     - 15.7
-     - 89.4
+     - +30.6 / +688.5
+     - +81.8 / +464.2
+     - 30.6
+     - 81.8
    * - FF
-     - +20.6 / +761.8
-     - +46.4 / +615.5
-     - 20.6
-     - 46.4
+     - +27.8 / +781.9
+     - +42.5 / +630.3
+     - 27.8
+     - 42.5
 
 The slacks are register to register, after the uncertainty above, from the
 views of the base release run. The chip must therefore bring ``lite_clk`` to
-its pin no more than 12.2 ps after ``clk`` and no more than 46.4 ps before it,
-at every corner. The flow-hash revision's views allow more at every corner, at
-least 35.2 ps of lag and 54.1 ps of lead, so the base revision's limits serve
-both.
+its pin no more than 27.8 ps after ``clk`` and no more than 42.5 ps before it,
+at every corner. The flow-hash revision's views allow at least 34.6 ps of lag
+(at SS) and 59.7 ps of lead (at FF), so the base revision's limits serve both.
 
 The chip's clock tree is balanced against the block's insertion delay. The
 port budgets count from the mean arrival of each clock at the block's
 registers, from an ideal edge at the clock pin, as the layout figures give it
 for each corner. The timing models carry the spread as well, in their clock
 tree path arcs. By the base revision's SS model a rising ``clk`` edge reaches
-the registers between 252.9 and 374.0 ps after an ideal edge at the pin, and
-``lite_clk`` between 358.7 and 370.0 ps.
+the registers between 217.7 and 321.1 ps after an ideal edge at the pin, and
+``lite_clk`` between 287.6 and 298.7 ps.
 
-Inside the base revision the ``lite_clk`` registers are 46.1 ps later than the
-``clk`` registers at SS, 17.5 ps later at TT and 0.5 ps later at FF, and inside
-the flow-hash revision 23.0 ps later, 3.1 ps later and 9.1 ps earlier. The
-clock tree stage delays ``lite_clk`` at its root with RVT buffers until its
-mean register arrival is no more than 8 ps ahead of that of ``clk``, because
-an early ``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree
-and hold study record). On estimated wiring that stage left ``lite_clk``
-19.9 ps late at SS after nine buffers in the base revision and 2.3 ps early
-after eight in the flow-hash revision (``cts/cts.log``). The offset is already
-in the slacks above, so the chip balances the two clock pins, not the two sets
-of registers.
+Inside the base revision the ``lite_clk`` registers are 10.5 ps later than the
+``clk`` registers at SS, 2.7 ps earlier at TT and 11.4 ps earlier at FF, and
+inside the flow-hash revision 30.0 ps later, 6.3 ps later and 7.7 ps earlier.
+The clock tree stage delays ``lite_clk`` at its root with RVT buffers until its
+mean register arrival is no more than 8 ps ahead of that of ``clk``, because an
+early ``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree
+and hold study record). On estimated wiring that stage left ``lite_clk`` 2.7 ps
+early at SS after six buffers in the base revision and 21.1 ps late after ten
+in the flow-hash revision (``cts/cts.log``). The offset is already in the
+slacks above, so the chip balances the two clock pins, not the two sets of
+registers.
 
 Resets and the quiet period
 ---------------------------
@@ -459,7 +463,7 @@ delay, for the worst pin of each group. It comes before the clock
 uncertainty, the delay of the chip's own driver and the on-chip variation of
 the block's clock tree, which the chip's timing adds.
 
-.. list-table:: Setup at SS, mean arrival 318.2 ps (``clk``) and 364.3 ps (``lite_clk``)
+.. list-table:: Setup at SS, mean arrival 282.8 ps (``clk``) and 293.3 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -470,60 +474,60 @@ the block's clock tree, which the chip's timing adds.
      - margin (ps)
    * - ``hdr_in_*`` inputs (322)
      - ``hdr_in_tvalid``
-     - 98.4
-     - 759.4
+     - 178.1
+     - 715.1
      - 530
-     - +229.4
+     - +185.1
    * - ``hdr_out_tready``
      -
-     - 45.1
-     - 812.7
+     - 144.1
+     - 749.1
      - 530
-     - +282.7
+     - +219.1
    * - ``hdr_in_tready``
      -
-     - 716.7
-     - 777.5
+     - 666.4
+     - 792.4
      - 530
-     - +247.5
+     - +262.4
    * - ``hdr_out_*`` outputs (322)
      - ``hdr_out_tvalid``
-     - 686.3
-     - 807.9
+     - 663.3
+     - 795.5
      - 530
-     - +277.9
+     - +265.5
    * - ``lkup_req_ready``
      -
-     - 8.5
-     - 849.3
+     - 121.8
+     - 771.4
      - 650
-     - +199.3
+     - +121.4
    * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_data[51]``
-     - -44.5
-     - 902.3
+     - ``lkup_rsp_data[93]``
+     - -13.1
+     - 906.3
      - 650
-     - +252.3
+     - +256.3
    * - ``lkup_req_*`` outputs (161)
      - ``lkup_req_valid``
-     - 758.0
-     - 736.2
+     - 700.0
+     - 758.8
      - 470
-     - +266.2
+     - +288.8
    * - ``s_axil_*`` inputs (65)
-     - ``s_axil_arvalid``
-     - -69.3
-     - 2,057.0
+     - ``s_axil_wvalid``
+     - 51.9
+     - 2,006.8
      - 1,180
-     - +877.0
+     - +826.8
    * - ``s_axil_*`` outputs (37)
      - ``s_axil_rvalid``
-     - 611.7
-     - 2,104.6
+     - 561.2
+     - 2,084.1
      - 1,180
-     - +924.6
+     - +904.1
 
-.. list-table:: Hold at FF, mean arrival 194.8 ps (``clk``) and 195.3 ps (``lite_clk``)
+.. list-table:: Hold at FF, mean arrival 170.2 ps (``clk``) and 158.8 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -531,55 +535,54 @@ the block's clock tree, which the chip's timing adds.
      - model hold or earliest clock-to-output (ps)
      - margin over a minimum delay of 0 (ps)
    * - ``hdr_in_*`` inputs (322)
-     - ``hdr_in_tdata[20]``
-     - 149.9
-     - +44.9
+     - ``hdr_in_tuser[43]``
+     - 141.2
+     - +29.0
    * - ``hdr_out_tready``
      -
-     - 139.6
-     - +55.2
+     - 106.9
+     - +63.3
    * - ``hdr_in_tready``
      -
-     - 311.7
-     - +116.9
+     - 306.3
+     - +136.1
    * - ``hdr_out_*`` outputs (322)
      - ``hdr_out_tdata[95]``
-     - 255.9
-     - +61.1
+     - 231.6
+     - +61.4
    * - ``lkup_req_ready``
      -
-     - 128.9
-     - +65.9
+     - 108.2
+     - +62.0
    * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_data[38]``
-     - 147.2
-     - +47.6
+     - ``lkup_rsp_data[90]``
+     - 121.2
+     - +49.0
    * - ``lkup_req_*`` outputs (161)
-     - ``lkup_req_data[158]``
-     - 262.8
-     - +68.0
+     - ``lkup_req_data[29]``
+     - 233.5
+     - +63.3
    * - ``s_axil_*`` inputs (65)
-     - ``s_axil_wdata[18]``
-     - 164.8
-     - +30.5
+     - ``s_axil_araddr[13]``
+     - 130.9
+     - +27.9
    * - ``s_axil_*`` outputs (37)
-     - ``s_axil_rdata[26]``
-     - 263.6
-     - +68.3
+     - ``s_axil_rdata[6]``
+     - 226.9
+     - +68.1
 
 The figures are from the views of the base release run (``python3
 scripts/model_budgets.py --views build/flow/views --corners ss,tt,ff``). Every
-budget holds at every corner, the smallest setup margin being +199.3 ps at SS
-(``lkup_req_ready``) and the smallest hold margin +30.5 ps at FF
-(``s_axil_wdata[18]``). The flow-hash revision's views meet every budget at
-every corner as well, with the smallest margins +188.7 ps of setup at SS
-(``lkup_req_ready``) and +25.8 ps of hold at FF (``hdr_in_tdata[175]``). The
+budget holds at every corner, the smallest setup margin being +121.4 ps at SS
+(``lkup_req_ready``) and the smallest hold margin +27.9 ps at FF
+(``s_axil_araddr[13]``). The flow-hash revision's views meet every budget at
+every corner as well, with the smallest margins +116.4 ps of setup at SS
+(``lkup_req_ready``) and +29.1 ps of hold at FF (``s_axil_wdata[2]``). The
 models give no arc for the twelve AXI4-Lite pins that the block ignores or ties
 (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wstrb``,
-``s_axil_bresp`` and ``s_axil_rresp``). A timing session on each release
-database with its SS parasitics found no path from an input port to a macro pin
-or from a macro pin to an output port, so none of these figures rests on the
-macros' typical-only view.
+``s_axil_bresp`` and ``s_axil_rresp``). No timing session looked for paths
+between the ports and the macro pins on the release databases, so it is not
+known whether any of these figures rests on the macros' typical-only views.
 
 Routing over the block
 ----------------------
@@ -607,17 +610,40 @@ Supply and IR drop
 the die edge, and they cover the whole block. M9 straps are 1.6 um wide and
 alternate between the nets every 12.288 um, each in the open part of an M7
 group so that no via stack lands on a reserved track. M8 straps are 1.6 um
-wide and alternate every 5.4 um. The abstract gives every pin shape, and the
-pin order file gives each strap's position at the die edge.
+wide and alternate every 5.4 um. The descriptor store (fakeregfile_64x64) is
+narrower than two M5 pitches, so it has M5 straps of its own at a fifth of the
+block's pitch. The abstract gives every pin shape, and the pin order file gives
+each strap's position at the die edge.
 
 The chip must feed the block at its M9 supply pins. The block's static drop was
-judged with each net held at the full supply on those pins and came to 1.07%
-(7.5 mV at 0.7 V) in the base release run and 1.06% (7.4 mV) in the flow-hash
-release run. The drops of the two levels add, so of a 3% budget per rail the
-block takes at most 1.07%, and 1.93% (13.5 mV) remains for the chip's grid up
-to the M9 pins. The analysis takes the power of the bench workload with 3 mW
-added for each 256x128 bank and 2 mW for each 64x256 macro, the specification's
-figures, 55.8 mW in all for the base revision, so the drop is an estimate.
+judged with each net held at the full supply on those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - base, release run
+     - flow-hash, release run
+     - left of 3% for the chip's grid
+   * - ``VDD``
+     - 2.77% (19.4 mV)
+     - 2.78% (19.5 mV)
+     - 0.22% (1.5 mV)
+   * - ``VSS``
+     - 1.74% (12.2 mV)
+     - 1.75% (12.3 mV)
+     - 1.25% (8.7 mV)
+
+The drops of the two levels add, so the chip's grid up to the M9 pins gets only
+what the block leaves of the 3% on each rail, counted from the larger drop of
+the two revisions. On both rails and in both revisions the worst point is the
+descriptor store, which stands on instruction bank 3 at x 165.49 to 173.85 um
+and y 85.18 to 113.18 um. The analysis takes the power of the bench workload
+with 3 mW added for each 256x128 bank and 2 mW for each 64x256 macro, the
+specification's figures, and 0.5 mW for the register file (Merlon-PPE plan,
+section IR drop budget), each on top of the macro's Liberty power. That comes
+to 60.0 mW for the base revision and 61.1 mW for the flow-hash revision, so the
+drop is an estimate.
 
 Scan
 ----
@@ -646,67 +672,71 @@ rate rather than divided.
      - clock
      - flops each
      - ``scan_out`` against the bit shifted in
-   * - 0 to 11
+   * - 0 to 10
      - ``clk``
-     - 878
-     - true
-   * - 12 to 14
-     - ``clk``
-     - 877
+     - 605
      - inverted
+   * - 11 to 14
+     - ``clk``
+     - 604
+     - true
    * - 15
      - ``lite_clk``
      - 116
      - true
 
-The lengths are those of the chain file of the base release run, 13,283 scan
+The lengths are those of the chain file of the base release run, 9,187 scan
 flops in all. Every scan flop drives the chain from its inverting output, so a
-chain of odd length inverts. A load takes 878 shift cycles, 8.78 us at 100 MHz.
-The flow-hash revision has 13,316 scan flops, 880 in each of chains 0 to 14, so
-none of its chains inverts and a load takes 880 shift cycles. The four reset
-synchronizer flops are not scanned. The layout stitches the chains by location
-at placement and deals the core flops out again by clock leaf after the clock
-tree, so their contents and order change with every layout, while their ends
-and lengths stay. The chain file of the delivered layout
-(``cts/scan_chains.txt``) lists, for each chain, its ports, clock, length and
-inversions, and then every flop in shift order.
+chain of odd length inverts. A load takes 605 shift cycles, 6.05 us at 100 MHz.
+The flow-hash revision has 9,220 scan flops, 607 in each of chains 0 to 13 and
+606 in chain 14, so chains 0 to 13 invert and a load takes 607 shift cycles.
+The four reset synchronizer flops are not scanned. The layout stitches the
+chains by location at placement and deals the core flops out again by clock
+leaf after the clock tree, so their contents and order change with every
+layout, while their ends and lengths stay. The chain file of the delivered
+layout (``cts/scan_chains.txt``) lists, for each chain, its ports, clock,
+length and inversions, and then every flop in shift order.
 
 Sign-off status
 ---------------
 
 Both revisions have passed the whole sign-off from the committed sources in the
-release runs of commit 453bce8 (Release 1.0 sign-off record). The base revision
+release runs of commit 3aa95e4 (Release 1.1 sign-off record). The base revision
 passed 27 checks and the flow-hash revision 28, the extra one being its
-``frozen`` check, which held the outline, every pin and the pin order to the
-base revision's final DEF. The project's own checks run ahead of the sign-off
-command and fail on the misses below (utilization, the floorplan check's
-utilization item and the clock targets), so ``make signoff`` ends with an error
-status even though the sign-off command passes.
+``frozen`` check, which found no change of outline, pin or pin order against
+the base revision. The project's own checks run ahead of the sign-off command.
+In both runs two of them failed, the clock targets and the floorplan check, so
+``make signoff`` and ``make hash-signoff`` end with an error status even though
+the sign-off command passes. Every item of the floorplan check passed, but the
+script stopped on an error in its closing line before it gave its verdict. That
+line was corrected in commit 2648c11, where the own checks were run again on
+both release layouts. There the floorplan check passes, and only the clock
+check fails in each revision.
 
-The release carries three misses, each in ``signoff/pending`` and each a row of
-the layout figures above: the routed utilization against 46% (base) and about
-50% (flow-hash), and the register clock skew and latest register arrival at SS
-against the plan's 40 ps and 300 ps. The clock check also misses at TT and FF.
-In the base revision ``clk`` reads 303.9 ps of insertion and 76.3 ps of skew at
-TT and 67.0 ps of skew at FF. In the flow-hash revision it reads 61.1 ps of
-skew at TT and 51.8 ps at FF, and its insertion at TT (273.8 ps) meets the
-target.
+The release carries one miss, listed in ``signoff/pending`` and shown in the
+layout figures above: the register clock skew and latest register arrival at
+SS against the plan's 40 ps and 300 ps. The clock check also misses at TT and
+FF. In the base revision ``clk`` reads 53.6 ps of skew at TT and 43.5 ps at FF,
+and its insertion at TT (247.4 ps) meets the target. In the flow-hash revision
+it reads 67.7 ps of skew and 316.3 ps of insertion at TT and 56.8 ps of skew at
+FF. The skew comes from the spread between clock-gate groups, and no tree
+structure tried met either clock target (Clock tree and hold study record,
+section Structural attempts). Placing each clock gate at the centre of its
+registers was tried and taken out again, because on extracted parasitics it
+read 135.0 ps of skew and 422.4 ps of insertion at SS.
 
-The standard cells take 9,871 um2 of the 19,304 um2 of core less macros in the
-base revision and 10,001 um2 in the flow-hash revision. The flops, the logic
-from synthesis and the taps alone fill 44.9% of that area before any tree,
-repair or hold cell is added, so 46% is not reached with the base netlist in
-the frozen outline (Hold repair at its causes record, section Utilization). The
-skew comes from the spread between clock-gate groups, and no tree structure
-tried met either clock target (Clock tree and hold study record, section
-Structural attempts). Placing each clock gate at the centre of its registers
-was tried and taken out again, because on extracted parasitics it read 135.0 ps
-of skew and 422.4 ps of insertion at SS.
+The routed utilization is no longer a miss. The standard cells take 7,903 um2
+of the 19,070 um2 of core less macros in the base revision and 8,250 um2 in the
+flow-hash revision. Release 1.0 routed at 51.1% and 51.8% (Release 1.0 sign-off
+record), and the egress descriptor store, whose 4,096 flops took 7.7 points,
+has since moved into the register file (Descriptor store record).
 
 Some figures were not judged in full. The DRC deck ran on 72 of the 360 windows
-of the die, and markers in 14 rules (13 in the flow-hash revision) that stock
+of the die, and markers in 15 rules (14 in the flow-hash revision) that stock
 blocks break as well are not judged. Power and IR drop rest on the macros'
 stated power and their typical-only views, so they are estimates. In the
 flow-hash revision the RTL comparison is not a full proof, because 1,024 of its
-42,366 compare points rest on 20,000 random cycles. Three mutants of the
-bench's draw survive in each release run (93% caught).
+30,222 compare points rest on 64 random runs of 20,000 cycles. Three mutants
+of the bench's draw survive in the base run (28 of 30 caught in the full draw,
+19 of 20 in the control draw) and two in the flow-hash run (29 of 30 and 19 of
+20).
