@@ -254,6 +254,13 @@ area-inventory:
 	$(PYTHON_EXE) scripts/area_inventory.py --netlist $(FINAL).v --def $(FLOW_BUILD)/floorplan/ppe_tile.def \
 	  --settings flow/settings.tcl --label "$(REVISION) revision, routed"
 
+# workload power of sign-off runs by class, with the saving of a clock gate at
+# each memory clock pin
+POWER_RUNS ?= build/signoff/ppe_tile build/signoff/ppe_tile-hash
+.PHONY: power-inventory
+power-inventory:
+	$(PYTHON_EXE) scripts/power_inventory.py $(POWER_RUNS)
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 

@@ -164,3 +164,12 @@ over the core less the macros.
      - 0 judged
      - 41.4%, 43.3%
      - `Release 1.1 sign-off <release_1_1.rst>`_
+   * - power inventory
+     - workload power of the release 1.1 sign-off runs, by class
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Power inventory <power_inventory.rst>`_
