@@ -33,6 +33,7 @@ module ppe_egress #(
   logic [1:0][255:0] write_data;
   logic [63:0] write_desc;
   logic [1:0] read;
+  logic descriptor_read;
   logic [1:0] bank_enable;
   logic [1:0][5:0] bank_address;
   logic [1:0][255:0] bank_data;
@@ -123,6 +124,7 @@ module ppe_egress #(
 
     ppe_sram_64x256 u_bank (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(bank_enable[bank]),
       .write(write[bank]),
       .address(bank_address[bank]),
@@ -162,17 +164,21 @@ module ppe_egress #(
   end
 
   // descriptor store
-  // the head slot is read every cycle, one cycle ahead of the release that
-  // takes its word. The head moves only with a second beat, two cycles or
-  // more before the next release, and a slot's descriptor is written before
-  // its second beat marks it filled, so the early read returns the word that
-  // the release would have read.
+  // the head slot is read one cycle ahead of the release that takes its word,
+  // in every cycle in which the head is filled or a second beat arrives, since
+  // a release can follow only those. The head moves only with a second beat,
+  // two cycles or more before the next release, and a slot's descriptor is
+  // written before its second beat marks it filled, so the early read returns
+  // the word that the release would have read.
+  assign descriptor_read = filled[head] || write[1];
+
   ppe_regfile_64x64 u_descriptors (
     .clk(clk),
+    .test_enable(scan_en),
     .write(write[0]),
     .write_address(write_slot[0]),
     .write_data(write_desc),
-    .read(1'b1),
+    .read(descriptor_read),
     .read_address(head),
     .read_data(head_desc)
   );

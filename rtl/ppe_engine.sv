@@ -486,6 +486,7 @@ module ppe_engine #(
   // memories
   ppe_sram_64x256 u_context_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(context_enable),
     .write(context_write),
     .address(context_address),
@@ -495,6 +496,7 @@ module ppe_engine #(
 
   ppe_sram_64x256 u_window_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(window_enable),
     .write(window_write),
     .address(window_address),
@@ -504,6 +506,7 @@ module ppe_engine #(
 
   ppe_sram_64x256 u_result_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(result_enable),
     .write(result_write),
     .address(result_address),

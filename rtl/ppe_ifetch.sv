@@ -3,6 +3,7 @@ module ppe_ifetch #(
 ) (
   input clk,
   input rst,
+  input scan_en,
 
   input [ENGINES-1:0] fetch_req,
   input [ENGINES*10-1:0] fetch_pc,
@@ -94,6 +95,7 @@ module ppe_ifetch #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     ppe_sram_256x128 u_bank (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(bank_enable[bank]),
       .write(bank_write[bank]),
       .address(bank_address[bank]),

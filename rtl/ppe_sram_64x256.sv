@@ -1,5 +1,6 @@
 module ppe_sram_64x256 (
   input clk,
+  input test_enable,
   input enable,
   input write,
   input [5:0] address,
@@ -7,8 +8,19 @@ module ppe_sram_64x256 (
   output [255:0] read_data
 );
 
-  fakeram7_64x256 u_macro (
+  logic gated_clk;
+
+  // the kit's view charges every clock edge, so the macro is clocked only in a
+  // cycle that accesses it, and its output holds in between
+  ppe_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(gated_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

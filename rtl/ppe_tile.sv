@@ -198,6 +198,7 @@ module ppe_tile #(
   ) u_ifetch (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .fetch_req(fetch_req),
     .fetch_pc(fetch_pc),
     .fetch_gnt(fetch_gnt),
