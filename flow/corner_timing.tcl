@@ -31,3 +31,40 @@ proc read_file {path} {
   close $stream
   return $text
 }
+
+# worst hold slack into each macro's data and control pins, by corner
+proc report_memory_hold {path} {
+  set block [ord::get_db_block]
+  set stream [open $path w]
+  set worst {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in $::memory_clock_pins} continue
+      lappend pins [get_pins [$iterm getName /]]
+    }
+    set line [$inst getName]
+    foreach corner {ss ff} {
+      set paths [find_timing_paths -corner $corner -path_delay min -to $pins -group_path_count 1]
+      if {![llength $paths]} {
+        append line " $corner untimed"
+        dict set worst $corner untimed
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      append line [format " %s %.1f" $corner $slack]
+      if {![dict exists $worst $corner] || ([dict get $worst $corner] ne "untimed" && $slack < [dict get $worst $corner])} {
+        dict set worst $corner $slack
+      }
+    }
+    puts $stream $line
+  }
+  close $stream
+  set figures [lmap corner {ss ff} {
+    set slack [dict get $worst $corner]
+    expr {$slack eq "untimed" ? "untimed at $corner" : [format "%.1f ps at %s" $slack $corner]}
+  }]
+  puts "memory hold: worst [join $figures {, }] ([file tail $path])"
+}

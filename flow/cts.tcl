@@ -35,20 +35,35 @@ if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 detailed_placement
 puts "cts: $buffered ports buffered"
 
-# memories off the tree
-# the tree builder would give the memories a tree of their own, clocked far
-# ahead of the registers, so they are hung on the register tree afterwards
-set memory_clocks {}
+# memory clock gates off the tree
+# each memory clock pin has a gate of its own, which the tree builder would
+# clock with the registers. The gates are taken off the tree and moved beside
+# their pins, and hung on the register tree once it is built.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $memory_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
-    dict lappend memory_clocks [$inst getName] $pin
-    $iterm disconnect
+    set gate ""
+    foreach member [[$iterm getNet] getITerms] {
+      if {[$member isOutputSignal]} { set gate [$member getInst] }
+    }
+    if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set box [$iterm getBBox]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * round(1.5 * $dbu)}]
+    if {$side < 0} { set x [expr {$x - [[$gate getMaster] getWidth]}] }
+    $gate setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+    [$gate findITerm CLK] disconnect
+    dict set memory_gates [$gate getName] [list [$inst getName] $pin]
   }
 }
-puts "cts: clock pins of [dict size $memory_clocks] memories taken off the tree"
+detailed_placement
+puts "cts: [dict size $memory_gates] memory clock gates taken off the tree"
 
 # register clock pins of a clock, through gates and buffers
 proc register_clock_pins {port} {
@@ -150,40 +165,31 @@ while {[llength $nets]} {
 puts [format "cts: clk mean register arrival %.1f ps, memory target %.1f ps, %d tree nets" \
   $clock_mean $target [llength $candidates]]
 
-# each memory gets a buffer of its own beside its clock pin. The pin's load
-# then sits at the end of a short wire, and only the buffer's input loads the
-# tree net, whose wire to it costs about RC/2 of its length. The buffer is
-# tried on the nets that promise the target and kept on the one whose
-# measured arrival comes nearest.
-dict for {name pins} $memory_clocks {
-  set inst [$block findInst $name]
-  set iterms [lmap pin $pins { $inst findITerm $pin }]
-  set iterm [lindex $iterms 0]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+# each gate sits beside its memory's clock pin, so only its clock input
+# loads the tree net, whose wire to it costs about RC/2 of its length. The
+# gate is tried on the nets that promise the target and kept on the one whose
+# measured arrival at the memory pin comes nearest.
+dict for {name memory} $memory_gates {
+  set gate [$block findInst $name]
+  set input [$gate findITerm CLK]
+  set iterm [[$block findInst [lindex $memory 0]] findITerm [lindex $memory 1]]
+  set box [$gate getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set scored {}
   foreach candidate $candidates {
     lassign $candidate net points
     set best ""
     foreach point $points {
       lassign $point x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set guess [expr {$arrival + $memory_buffer_delay + $memory_wire_delay * $distance * $distance}]
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance > $memory_gate_reach} continue
+      set guess [expr {$arrival + $memory_gate_delay + $memory_wire_delay * $distance * $distance}]
       if {$best eq "" || abs($guess - $target) < abs([lindex $best 1] - $target)} { set best [list $net $guess] }
     }
     if {$best ne ""} { lappend scored $best }
   }
-
-  foreach member $iterms { $member connect [lindex $scored 0 0] }
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [lmap member $iterms { $member getName / }] \
-    -location [list [expr {$pin_x / $dbu + $side * 1.5}] [expr {$pin_y / $dbu}]] \
-    -buffer_name memory_clock -net_name memory_clock
-  set input ""
-  foreach member [[$iterm getNet] getITerms] {
-    if {[$member isOutputSignal]} { set input [[$member getInst] findITerm A] }
-  }
+  if {![llength $scored]} { error "cts: no clk tree net within $memory_gate_reach um of $name" }
 
   # the guesses miss by a bias of their own, which each pass of trials learns
   set best ""
@@ -200,7 +206,7 @@ dict for {name pins} $memory_clocks {
       if {[dict exists $tried [$net getName]]} continue
       if {[incr count] > $memory_clock_trials} break
       dict set tried [$net getName] 1
-      $input disconnect
+      if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $net
       estimate_parasitics -placement
       set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
@@ -213,14 +219,16 @@ dict for {name pins} $memory_clocks {
   lassign $best net arrival
   $input disconnect
   $input connect $net
-  puts [format "cts: %s on %s through %s, clock at %.1f ps, %.1f ps ahead of the mean register" \
-    $name [$net getName] [[$input getInst] getName] $arrival [expr {$clock_mean - $arrival}]]
+  puts [format "cts: %s/%s on %s through %s, clock at %.1f ps, %.1f ps ahead of the mean register" \
+    {*}$memory [$net getName] $name $arrival [expr {$clock_mean - $arrival}]]
 }
 detailed_placement
 estimate_parasitics -placement
-dict for {name pins} $memory_clocks {
-  set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_max_rise]
-  puts [format "cts: %s clock at %.1f ps after legalizing" $name $arrival]
+set clock_mean [mean_arrival clk]
+dict for {name memory} $memory_gates {
+  set arrival [get_property [get_pins [join $memory /]] arrival_max_rise]
+  puts [format "cts: %s/%s clock at %.1f ps after legalizing, %.1f ps ahead of the mean register at %.1f ps" \
+    {*}$memory $arrival [expr {$clock_mean - $arrival}] $clock_mean]
 }
 
 # lite_clk balanced to clk
@@ -275,6 +283,7 @@ set_propagated_clock [all_clocks]
 keep_reference_registers
 estimate_parasitics -placement
 report_corner_timing $reports
+report_memory_hold $reports/memory_hold_tree.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_hold $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
@@ -285,6 +294,7 @@ check_supply_pins
 
 estimate_parasitics -placement
 report_corner_timing $reports
+report_memory_hold $reports/memory_hold.rpt
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 write_stage cts

@@ -131,8 +131,13 @@ set memory_clock_pins {clk rclk wclk}
 set memory_clock_lead 50
 set port_buffer BUFx4_ASAP7_75t_L
 set memory_clock_trials 8
-set memory_clock_buffer BUFx4_ASAP7_75t_L
-set memory_buffer_delay 22
+# a memory clock pin loads its gate with 25 fF, which costs an ICGx1 about
+# 110 ps at SS and the largest gate about 70 ps
+set memory_gate_cell ICGx8DC_ASAP7_75t_R
+set memory_gate_delay 70
+# the gate taps a tree net within reach, since a long wire on a net high in
+# the tree delays every register below it
+set memory_gate_reach 40
 # ps per um squared, half the signal wire's RC
 set memory_wire_delay 0.003
 
