@@ -18,7 +18,7 @@ proc report_corner_timing {reports} {
     }
   }
   report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+  with_scan_ports_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt }
   puts "electrical: [llength [lsearch -all -regexp [split [read_file $reports/electrical.rpt] \n] {VIOLATED}]] violations"
   report_slack_summary
   report_threshold_mix

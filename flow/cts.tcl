@@ -284,7 +284,7 @@ keep_reference_registers
 estimate_parasitics -placement
 report_corner_timing $reports
 report_memory_hold $reports/memory_hold_tree.rpt
-repair_design
+with_scan_ports_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_hold $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
 detailed_placement

@@ -52,7 +52,7 @@ proc net_pins {} {
 
 # pins over their slew limit, and the worst hold slack of both corners
 proc slew_pins {reports} {
-  report_check_types -max_slew -violators > $reports/slew.rpt
+  with_scan_ports_free { report_check_types -max_slew -violators > $reports/slew.rpt }
   set pins {}
   foreach line [split [read_file $reports/slew.rpt] \n] {
     if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} { lappend pins $pin }
@@ -150,10 +150,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # repair
   # new buffers only where no driver could be made stronger, since their own
   # nets can come out long again
-  set stronger [stronger_drivers $slow]
+  set stronger [with_scan_ports_free { stronger_drivers $slow }]
   puts "eco: $stronger drivers made stronger"
   if {!$stronger} {
-    repair_design -slew_margin 10 -cap_margin 10
+    with_scan_ports_free { repair_design -slew_margin 10 -cap_margin 10 }
   }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization

@@ -17,7 +17,10 @@ dict for {layer adjustment} $global_route_adjustment {
 # the router reports overflow and goes on, so the congestion report decides.
 # Its capacity is the tracks less the adjustment above, and a few edges one
 # track over that reserve (at the memories' pin edges) still have free
-# tracks, so up to overflow_limit edges pass with a note.
+# tracks, so up to overflow_limit edges pass with a note. The limit holds on
+# the route after repair, which detailed routing takes; the first route is
+# reported only, since repair and a full route again have cleared edges that
+# the placement left over it.
 set overflow_limit 10
 proc overflow_edges {report} {
   if {![file exists $report]} { return 0 }
@@ -27,7 +30,6 @@ file delete $reports/congestion.rpt $reports/congestion_repair.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 set overflow [overflow_edges $reports/congestion.rpt]
 puts "global route: $overflow gcell edges over the reserve"
-if {$overflow > $overflow_limit} { error "global route: overflow on $overflow gcell edges, see $reports/congestion.rpt" }
 estimate_parasitics -global_routing
 report_corner_timing $reports
 
@@ -35,7 +37,7 @@ report_corner_timing $reports
 global_route -start_incremental
 # routed wires came out up to half again slower than these estimates on
 # long nets, so slew keeps a margin
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+with_scan_ports_free { repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_hold $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
 detailed_placement

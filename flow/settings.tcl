@@ -125,7 +125,9 @@ set clock_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_max_skew 30
+# the builder holds back 46 to 50 ps of this limit for legalizing and
+# routing, and under 30 ps it padded the tree with delay levels
+set clock_max_skew 60
 set clock_sink_cluster 48
 set memory_clock_pins {clk rclk wclk}
 set memory_clock_lead 50
@@ -185,6 +187,18 @@ proc read_stage {stage} {
 
 # both corners in one session, for repair after the tree
 # behind a built tree the constraints are read with the tree's mean arrival
+# scan_en and scan_mode are constants of the functional constraints, so
+# timing gives their nets no slew at all. Their buffer trees are checked and
+# repaired with both ports free, as sign-off's slew check sees them.
+proc with_scan_ports_free {script} {
+  set ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $ports
+  set status [catch {uplevel 1 $script} result]
+  set_case_analysis 0 $ports
+  if {$status} { error $result }
+  return $result
+}
+
 proc read_stage_corners {stage {tree_built 0}} {
   global tech_lef cell_lefs macro_lefs slow_libs fast_libs build design func_sdc platform barred_cells clock_wire_layer
   define_corners ss ff
@@ -245,7 +259,7 @@ proc repair_hold {margin args} {
       lappend held $inst
     }
   }
-  repair_design
+  with_scan_ports_free { repair_design }
   foreach inst $held { $inst setDoNotTouch 0 }
 }
 

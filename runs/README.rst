@@ -173,3 +173,12 @@ over the core less the macros.
      - n/a
      - n/a
      - `Power inventory <power_inventory.rst>`_
+   * - flow-hash clock tree T1 to T3
+     - clock tree stage of both revisions from the release 1.1 placements
+     - +7.0 to +98.8
+     - 0
+     - +10.0 to +10.2 (FF)
+     - n/a
+     - n/a
+     - 40.3% to 41.5%
+     - `Flow-hash clock tree <hash_tree.rst>`_

@@ -65,15 +65,24 @@ proc chain_ends {inst} {
       if {[is_hold_buffer $load]} {
         lappend pending [output_net $load]
       } else {
-        lappend ends [list [[$load getMaster] getName] [[$iterm getMTerm] getName] [[$load getMaster] isBlock]]
+        lappend ends [list [[$load getMaster] getName] [[$iterm getMTerm] getName] [[$load getMaster] isBlock] [$load getName]]
       }
     }
   }
   return $ends
 }
 
+# unit of a protected pin, by instance path
+proc unit_of {name} {
+  set parts [split [string map {\\ {}} $name] .]
+  if {[llength $parts] < 2} { return top }
+  if {[string match g_engine* [lindex $parts 0]] && [llength $parts] > 3} { return [join [lrange $parts 0 2] .] }
+  return [lindex $parts 0]
+}
+
 set classes [dict create]
 set interfaces [dict create]
+set units [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} continue
@@ -93,6 +102,11 @@ foreach inst [$block getInsts] {
     set class "flop to flop"
   }
   dict incr classes $class
+  if {[llength $ends]} {
+    dict incr units [list $class [unit_of [lindex $ends 0 3]]]
+  } else {
+    dict incr units [list $class none]
+  }
 }
 puts "hold buffers: $total in [file tail $::env(HOLD_DESIGN)]"
 foreach class {"scan shift" "port input" "flop to flop" logic memory} {
@@ -100,4 +114,8 @@ foreach class {"scan shift" "port input" "flop to flop" logic memory} {
 }
 dict for {interface count} $interfaces {
   puts [format "hold buffers: port input on %-10s %6d" $interface $count]
+}
+foreach key [lsort [dict keys $units]] {
+  lassign $key class unit
+  puts [format "hold buffers: %-12s in %-34s %6d" $class $unit [dict get $units $key]]
 }
