@@ -319,17 +319,20 @@ def inventory(run, macro_figures):
             duty = activity[f"{instance}.{enable}"][1]
             ungated = internal * rates[pin] / sum(rates.values())
             ungated_sum += ungated
-            gated_sum += ungated * duty
             edges = rates[pin] / 2 * figures["period_clk_ns"] * 1e-9
             energy = ungated * 1e9 / rates[pin]
+            # a pin already behind its gate has as many edges as enabled cycles
+            gated = ungated * min(duty / edges, 1.0)
+            gated_sum += gated
             duty_rows.append([f"``{instance}``", pin, f"{edges:.3f}", enable, f"{duty:.3f}", f"{energy:.3f}",
-                              milliwatts(ungated), milliwatts(ungated * duty), milliwatts(ungated * (1 - duty))])
+                              milliwatts(ungated), milliwatts(gated), milliwatts(ungated - gated)])
     duty_rows.append(["total", "", "", "", "", "", milliwatts(ungated_sum), milliwatts(gated_sum),
                       milliwatts(ungated_sum - gated_sum)])
     lines += paragraph(f"Memory clock pins. Edges are rising edges per {figures['period_clk_ns']:g} ns cycle, duty is "
                        "the static probability of the pin's enable, and pJ/toggle is the macro's internal energy per "
-                       "clock toggle. The pin's power is given as it is, gated to the duty, and as the saving.")
-    lines += table(["memory", "pin", "edges", "enable", "duty", "pJ/toggle", "ungated", "gated", "saving"], duty_rows,
+                       "clock toggle. The pin's power is given as it is now, with one edge pair in each enabled "
+                       "cycle, and as the saving.")
+    lines += table(["memory", "pin", "edges", "enable", "duty", "pJ/toggle", "now", "gated", "saving"], duty_rows,
                    "llrlrrrrr")
     return lines, faults
 
