@@ -369,6 +369,45 @@ re-run.
      - The repair round on the routed database buffers every input port
        that reaches logic.
      - Sign-off check ``electrical`` in the release 1.1 runs.
+   * - C8
+     - serious
+     - The kit's memory views charge 1.345 pJ on each edge of each clock pin
+       whatever the enables hold, and all eleven memory clock pins ran free
+       on the register tree: 25.2 mW of the 60.0 mW workload power of
+       release 1.1, where the memories are enabled in 4% to 42% of the
+       cycles (Power inventory record).
+     - A ``ppe_clock_gate`` per memory clock pin, enabled by the memory's own
+       enable. The register file reads only while the head slot is filled
+       or a second beat arrives. The tree stage places each gate beside its
+       pin as an ICGx8DC and taps it to a tree net within 40 um.
+     - The locked bench at one to three engines and sign-off check ``power``
+       in the release 1.2 runs.
+   * - C9
+     - moderate
+     - The tree builder holds back 46 to 50 ps of its skew limit for
+       legalizing and routing, and under a limit of 30 ps it padded the
+       flow-hash tree of release 1.1 with delay levels (10 to 13 levels
+       against 8 to 10 in the base, 424.2 ps of insertion against 337.2 ps).
+     - A skew limit of 60 ps for both revisions (Flow-hash clock tree
+       record).
+     - The project's clock check in the release 1.2 runs.
+   * - C10
+     - moderate
+     - ``scan_en`` and ``scan_mode`` are constants of the functional
+       constraints, so the flow saw no slew on their buffer trees. With the
+       memory gates' SE pins added, sign-off's slew check found 14 clock-gate
+       SE pins at up to 339.6 ps against 320 ps in a trial run.
+     - Repair and the slew checks of the tree, route and ECO stages run with
+       both ports free.
+     - Sign-off check ``electrical`` in the release 1.2 runs.
+   * - C11
+     - minor, open
+     - With a memory's clock gated, its model holds the last read word
+       instead of giving an unknown after an idle cycle, so the bench can no
+       longer see a use of a memory output in a cycle that follows no read.
+     - None. The logic that reads the outputs is unchanged since release
+       1.1, whose bench run passed with the unknowns.
+     - Not checked by a new test, since the bench is locked.
 
 The following cases were worked through without a fault: the bundle fields
 (41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets

@@ -79,8 +79,8 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 The figures below depend on the layout and change with each build. They are
-from the release runs of commit 3aa95e4 (Release 1.1 sign-off record), whose
-views the sections below read.
+from the release 1.2 runs (Release 1.2 sign-off record), whose views the
+sections below read.
 
 .. list-table::
    :header-rows: 1
@@ -91,48 +91,48 @@ views the sections below read.
      - flow-hash, release run
    * - synthesized cells
      - about 48,000, at most 96,000
-     - 40,213
-     - 41,001
+     - 40,443
+     - 41,480
    * - routed standard cells
      -
-     - 54,981
-     - 58,021
+     - 55,698
+     - 56,023
    * - standard-cell utilization, routed
      - at most 46.0% (base), at most 52.0% (flow-hash)
-     - 41.4%
-     - 43.3%
+     - 41.9%
+     - 42.2%
    * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - 282.8, 210.6, 170.2 ps
-     - 360.9, 268.8, 216.5 ps
+     - 274.2, 204.9, 165.9 ps
+     - 276.7, 208.2, 169.5 ps
    * - mean register arrival of ``lite_clk`` at SS, TT, FF
      -
-     - 293.3, 207.9, 158.8 ps
-     - 390.9, 275.1, 208.8 ps
+     - 313.3, 220.7, 167.7 ps
+     - 310.2, 218.4, 165.8 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
-     - 337.2 ps
-     - 424.2 ps
+     - 335.8 ps
+     - 350.9 ps
    * - latest register arrival of ``lite_clk`` at SS
      - 300 ps (the plan's)
-     - 307.8 ps
-     - 406.1 ps
+     - 328.6 ps
+     - 325.6 ps
    * - register skew of ``clk`` at SS
      - 40 ps (the plan's)
-     - 76.3 ps
-     - 89.5 ps
+     - 74.2 ps
+     - 70.6 ps
    * - setup slack at SS, hold slack at FF, every mode
      - no negative slack
-     - +49.8 ps, +9.3 ps
-     - +42.5 ps, +8.9 ps
+     - +87.0 ps, +10.5 ps
+     - +85.6 ps, +5.8 ps
    * - static IR drop, worst rail
      - 3%
-     - 2.77% (19.4 mV)
-     - 2.78% (19.5 mV)
+     - 0.75% (5.24 mV)
+     - 0.75% (5.23 mV)
    * - power on the bench workload (estimate)
      -
-     - 60.0 mW
-     - 61.1 mW
+     - 40.1 mW
+     - 40.6 mW
 
 Synthesized cells come from the synthesis log and the routed cells from
 ``scripts/utilization.py`` on the final DEF. The outline is the tile's slot in
@@ -344,44 +344,45 @@ other way, and an earlier one from the other two.
      - ``lite_clk`` may lag by (ps)
      - ``lite_clk`` may lead by (ps)
    * - SS
-     - +40.3 / +519.3
-     - +134.7 / +161.3
-     - 40.3
-     - 134.7
+     - +25.3 / +410.5
+     - +158.2 / +139.2
+     - 25.3
+     - 158.2
    * - TT
-     - +30.6 / +688.5
-     - +81.8 / +464.2
-     - 30.6
-     - 81.8
+     - +22.7 / +595.2
+     - +93.7 / +451.5
+     - 22.7
+     - 93.7
    * - FF
-     - +27.8 / +781.9
-     - +42.5 / +630.3
-     - 27.8
-     - 42.5
+     - +23.9 / +693.6
+     - +54.9 / +623.9
+     - 23.9
+     - 54.9
 
 The slacks are register to register, after the uncertainty above, from the
-views of the base release run. The chip must therefore bring ``lite_clk`` to
-its pin no more than 27.8 ps after ``clk`` and no more than 42.5 ps before it,
-at every corner. The flow-hash revision's views allow at least 34.6 ps of lag
-(at SS) and 59.7 ps of lead (at FF), so the base revision's limits serve both.
+worst paths of the base release run's views (``views/checks_ss.rpt`` and its
+twins). The flow-hash revision's views allow at least 24.6 ps of lag and
+50.1 ps of lead, both at FF. The chip must therefore bring ``lite_clk`` to its
+pin no more than 22.7 ps after ``clk`` (base, TT) and no more than 50.1 ps
+before it (flow-hash, FF), at every corner, so that either revision fits.
 
 The chip's clock tree is balanced against the block's insertion delay. The
 port budgets count from the mean arrival of each clock at the block's
 registers, from an ideal edge at the clock pin, as the layout figures give it
 for each corner. The timing models carry the spread as well, in their clock
 tree path arcs. By the base revision's SS model a rising ``clk`` edge reaches
-the registers between 217.7 and 321.1 ps after an ideal edge at the pin, and
-``lite_clk`` between 287.6 and 298.7 ps.
+the registers between 215.7 and 315.6 ps after an ideal edge at the pin, and
+``lite_clk`` between 307.7 and 318.6 ps.
 
-Inside the base revision the ``lite_clk`` registers are 10.5 ps later than the
-``clk`` registers at SS, 2.7 ps earlier at TT and 11.4 ps earlier at FF, and
-inside the flow-hash revision 30.0 ps later, 6.3 ps later and 7.7 ps earlier.
+Inside the base revision the ``lite_clk`` registers are 39.1 ps later than the
+``clk`` registers at SS, 15.8 ps later at TT and 1.8 ps later at FF, and
+inside the flow-hash revision 33.5 ps later, 10.2 ps later and 3.7 ps earlier.
 The clock tree stage delays ``lite_clk`` at its root with RVT buffers until its
 mean register arrival is no more than 8 ps ahead of that of ``clk``, because an
 early ``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree
-and hold study record). On estimated wiring that stage left ``lite_clk`` 2.7 ps
-early at SS after six buffers in the base revision and 21.1 ps late after ten
-in the flow-hash revision (``cts/cts.log``). The offset is already in the
+and hold study record). On estimated wiring that stage left ``lite_clk`` 6.9 ps
+late at SS in the base revision and 0.3 ps early in the flow-hash revision,
+after eight buffers in each (``cts/cts.log``). The offset is already in the
 slacks above, so the chip balances the two clock pins, not the two sets of
 registers.
 
@@ -463,7 +464,7 @@ delay, for the worst pin of each group. It comes before the clock
 uncertainty, the delay of the chip's own driver and the on-chip variation of
 the block's clock tree, which the chip's timing adds.
 
-.. list-table:: Setup at SS, mean arrival 282.8 ps (``clk``) and 293.3 ps (``lite_clk``)
+.. list-table:: Setup at SS, mean arrival 274.2 ps (``clk``) and 313.3 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -474,60 +475,60 @@ the block's clock tree, which the chip's timing adds.
      - margin (ps)
    * - ``hdr_in_*`` inputs (322)
      - ``hdr_in_tvalid``
-     - 178.1
-     - 715.1
+     - 210.5
+     - 691.3
      - 530
-     - +185.1
+     - +161.3
    * - ``hdr_out_tready``
      -
-     - 144.1
-     - 749.1
+     - 174.4
+     - 727.4
      - 530
-     - +219.1
+     - +197.4
    * - ``hdr_in_tready``
      -
-     - 666.4
-     - 792.4
+     - 672.6
+     - 777.6
      - 530
-     - +262.4
+     - +247.6
    * - ``hdr_out_*`` outputs (322)
      - ``hdr_out_tvalid``
-     - 663.3
-     - 795.5
+     - 693.2
+     - 757.0
      - 530
-     - +265.5
+     - +227.0
    * - ``lkup_req_ready``
      -
-     - 121.8
-     - 771.4
+     - 85.7
+     - 816.1
      - 650
-     - +121.4
+     - +166.1
    * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_data[93]``
-     - -13.1
-     - 906.3
+     - ``lkup_rsp_data[119]``
+     - 21.8
+     - 880.0
      - 650
-     - +256.3
+     - +230.0
    * - ``lkup_req_*`` outputs (161)
-     - ``lkup_req_valid``
-     - 700.0
-     - 758.8
+     - ``lkup_req_data[138]``
+     - 698.3
+     - 751.9
      - 470
-     - +288.8
+     - +281.9
    * - ``s_axil_*`` inputs (65)
      - ``s_axil_wvalid``
-     - 51.9
-     - 2,006.8
+     - -1.0
+     - 2,039.7
      - 1,180
-     - +826.8
+     - +859.7
    * - ``s_axil_*`` outputs (37)
      - ``s_axil_rvalid``
      - 561.2
-     - 2,084.1
+     - 2,104.1
      - 1,180
-     - +904.1
+     - +924.1
 
-.. list-table:: Hold at FF, mean arrival 170.2 ps (``clk``) and 158.8 ps (``lite_clk``)
+.. list-table:: Hold at FF, mean arrival 165.9 ps (``clk``) and 167.7 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -535,54 +536,55 @@ the block's clock tree, which the chip's timing adds.
      - model hold or earliest clock-to-output (ps)
      - margin over a minimum delay of 0 (ps)
    * - ``hdr_in_*`` inputs (322)
-     - ``hdr_in_tuser[43]``
-     - 141.2
-     - +29.0
+     - ``hdr_in_tuser[9]``
+     - 124.7
+     - +41.2
    * - ``hdr_out_tready``
      -
-     - 106.9
-     - +63.3
+     - 100.6
+     - +65.3
    * - ``hdr_in_tready``
      -
-     - 306.3
-     - +136.1
+     - 304.9
+     - +139.0
    * - ``hdr_out_*`` outputs (322)
-     - ``hdr_out_tdata[95]``
-     - 231.6
-     - +61.4
+     - ``hdr_out_tdata[80]``
+     - 225.1
+     - +59.2
    * - ``lkup_req_ready``
      -
-     - 108.2
-     - +62.0
+     - 108.1
+     - +57.8
    * - ``lkup_rsp_*`` (137)
-     - ``lkup_rsp_data[90]``
-     - 121.2
-     - +49.0
+     - ``lkup_rsp_data[7]``
+     - 110.4
+     - +55.5
    * - ``lkup_req_*`` outputs (161)
-     - ``lkup_req_data[29]``
-     - 233.5
-     - +63.3
+     - ``lkup_req_data[158]``
+     - 231.9
+     - +66.0
    * - ``s_axil_*`` inputs (65)
-     - ``s_axil_araddr[13]``
-     - 130.9
-     - +27.9
+     - ``s_axil_araddr[8]``
+     - 139.6
+     - +28.1
    * - ``s_axil_*`` outputs (37)
-     - ``s_axil_rdata[6]``
-     - 226.9
-     - +68.1
+     - ``s_axil_rdata[14]``
+     - 234.8
+     - +67.1
 
 The figures are from the views of the base release run (``python3
 scripts/model_budgets.py --views build/flow/views --corners ss,tt,ff``). Every
-budget holds at every corner, the smallest setup margin being +121.4 ps at SS
-(``lkup_req_ready``) and the smallest hold margin +27.9 ps at FF
-(``s_axil_araddr[13]``). The flow-hash revision's views meet every budget at
-every corner as well, with the smallest margins +116.4 ps of setup at SS
-(``lkup_req_ready``) and +29.1 ps of hold at FF (``s_axil_wdata[2]``). The
-models give no arc for the twelve AXI4-Lite pins that the block ignores or ties
-(``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wstrb``,
-``s_axil_bresp`` and ``s_axil_rresp``). No timing session looked for paths
-between the ports and the macro pins on the release databases, so it is not
-known whether any of these figures rests on the macros' typical-only views.
+budget holds at every corner, the smallest setup margin being +161.3 ps at SS
+(``hdr_in_tvalid``) and the smallest hold margin +28.1 ps at FF
+(``s_axil_araddr[8]``). The flow-hash revision's views (``build/hash/views``)
+meet every budget at every corner as well, with the smallest margins being
++161.3 ps of setup at SS (``lkup_req_ready``) and +10.1 ps of hold at FF
+(``hdr_in_tuser[62]``). The models give no arc for the twelve AXI4-Lite pins
+that the block ignores or ties (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
+``s_axil_wstrb``, ``s_axil_bresp`` and ``s_axil_rresp``). No timing session
+looked for paths between the ports and the macro pins on the release
+databases, so it is not known whether any of these figures rests on the
+macros' typical-only views.
 
 Routing over the block
 ----------------------
@@ -626,24 +628,31 @@ judged with each net held at the full supply on those pins.
      - flow-hash, release run
      - left of 3% for the chip's grid
    * - ``VDD``
-     - 2.77% (19.4 mV)
-     - 2.78% (19.5 mV)
-     - 0.22% (1.5 mV)
+     - 0.75% (5.24 mV)
+     - 0.75% (5.22 mV)
+     - 2.25% (15.76 mV)
    * - ``VSS``
-     - 1.74% (12.2 mV)
-     - 1.75% (12.3 mV)
-     - 1.25% (8.7 mV)
+     - 0.75% (5.23 mV)
+     - 0.75% (5.23 mV)
+     - 2.25% (15.77 mV)
 
 The drops of the two levels add, so the chip's grid up to the M9 pins gets only
 what the block leaves of the 3% on each rail, counted from the larger drop of
-the two revisions. On both rails and in both revisions the worst point is the
-descriptor store, which stands on instruction bank 3 at x 165.49 to 173.85 um
-and y 85.18 to 113.18 um. The analysis takes the power of the bench workload
-with 3 mW added for each 256x128 bank and 2 mW for each 64x256 macro, the
-specification's figures, and 0.5 mW for the register file (Merlon-PPE plan,
-section IR drop budget), each on top of the macro's Liberty power. That comes
-to 60.0 mW for the base revision and 61.1 mW for the flow-hash revision, so the
-drop is an estimate.
+the two revisions. The ``VSS`` drop is worst at instruction bank 2
+(x 157.13 um, y 42.98 um) in both revisions. The ``VDD`` drop is worst in the
+clock network west of the bank column, at a clock gate of the control registers
+(x 85.24 um, y 66.69 um) in the base revision and at a ``clk`` leaf buffer
+(x 95.96 um, y 75.87 um) in the flow-hash revision. The drops and places are
+those of the sign-off command's IR check.
+
+On the bench workload the block draws 40.1 mW in the base revision and
+40.6 mW in the flow-hash revision at release 1.2 (sign-off power check, TT).
+Of this, 22.5 mW is the macros' assumed array power, which is added on top of
+their Liberty power: 3 mW for each 256x128 bank and 2 mW for each 64x256 macro,
+the specification's figures, and 0.5 mW for the register file (Merlon-PPE
+plan, section IR drop budget). Each memory's clock is gated by its access, so
+the memory clock pins draw power only in cycles that access the memory. The IR
+drop analysis takes this power, so the drop is an estimate.
 
 Scan
 ----
@@ -700,43 +709,38 @@ length and inversions, and then every flop in shift order.
 Sign-off status
 ---------------
 
-Both revisions have passed the whole sign-off from the committed sources in the
-release runs of commit 3aa95e4 (Release 1.1 sign-off record). The base revision
-passed 27 checks and the flow-hash revision 28, the extra one being its
-``frozen`` check, which found no change of outline, pin or pin order against
-the base revision. The project's own checks run ahead of the sign-off command.
-In both runs two of them failed, the clock targets and the floorplan check, so
+Both revisions have passed the whole sign-off in the release 1.2 runs
+(Release 1.2 sign-off record), whose layouts were built from commit c9ef761.
+The base revision passed 28 checks and the flow-hash revision 29, the extra one
+being its ``frozen`` check, which found no change of outline, pin or pin order
+against the base revision. The project's own checks run ahead of the sign-off
+command. In both runs eight of the nine passed and the clock check failed, so
 ``make signoff`` and ``make hash-signoff`` end with an error status even though
-the sign-off command passes. Every item of the floorplan check passed, but the
-script stopped on an error in its closing line before it gave its verdict. That
-line was corrected in commit 2648c11, where the own checks were run again on
-both release layouts. There the floorplan check passes, and only the clock
-check fails in each revision.
+the sign-off command passes.
 
 The release carries one miss, listed in ``signoff/pending`` and shown in the
 layout figures above: the register clock skew and latest register arrival at
 SS against the plan's 40 ps and 300 ps. The clock check also misses at TT and
-FF. In the base revision ``clk`` reads 53.6 ps of skew at TT and 43.5 ps at FF,
-and its insertion at TT (247.4 ps) meets the target. In the flow-hash revision
-it reads 67.7 ps of skew and 316.3 ps of insertion at TT and 56.8 ps of skew at
-FF. The skew comes from the spread between clock-gate groups, and no tree
-structure tried met either clock target (Clock tree and hold study record,
-section Structural attempts). Placing each clock gate at the centre of its
-registers was tried and taken out again, because on extracted parasitics it
-read 135.0 ps of skew and 422.4 ps of insertion at SS.
+FF. In the base revision ``clk`` reads 54.8 ps of skew at TT and 45.5 ps at FF,
+and in the flow-hash revision 52.9 ps and 42.6 ps. Its insertion at TT meets
+the target in both (249.1 ps and 259.9 ps). The skew comes from the spread
+between clock-gate groups, and no tree structure tried met either clock target
+(Clock tree and hold study record, section Structural attempts). Placing each
+clock gate at the centre of its registers was tried and taken out again,
+because on extracted parasitics it read 135.0 ps of skew and 422.4 ps of
+insertion at SS.
 
-The routed utilization is no longer a miss. The standard cells take 7,903 um2
-of the 19,070 um2 of core less macros in the base revision and 8,250 um2 in the
+The routed utilization is no longer a miss. The standard cells take 7,998 um2
+of the 19,070 um2 of core less macros in the base revision and 8,052 um2 in the
 flow-hash revision. Release 1.0 routed at 51.1% and 51.8% (Release 1.0 sign-off
 record), and the egress descriptor store, whose 4,096 flops took 7.7 points,
 has since moved into the register file (Descriptor store record).
 
 Some figures were not judged in full. The DRC deck ran on 72 of the 360 windows
-of the die, and markers in 15 rules (14 in the flow-hash revision) that stock
-blocks break as well are not judged. Power and IR drop rest on the macros'
-stated power and their typical-only views, so they are estimates. In the
-flow-hash revision the RTL comparison is not a full proof, because 1,024 of its
-30,222 compare points rest on 64 random runs of 20,000 cycles. Three mutants
-of the bench's draw survive in the base run (28 of 30 caught in the full draw,
-19 of 20 in the control draw) and two in the flow-hash run (29 of 30 and 19 of
-20).
+of the die, and markers in 15 rules that stock blocks break as well are not
+judged in either revision. Power and IR drop rest on the macros' stated power
+and their typical-only views, so they are estimates. In the flow-hash revision
+the RTL comparison is not a full proof, because 1,024 of its 30,233 compare
+points rest on 64 random runs of 20,000 cycles. Three mutants of the bench's
+draw survive in the base run (28 of 30 caught in the full draw, 19 of 20 in
+the control draw) and two in the flow-hash run (29 of 30 and 19 of 20).

@@ -336,20 +336,67 @@ Memories
 
 The SRAMs are single ported with no write mask. The project's own simulation
 models (``models/``) read in the cycle after the address when enabled without
-write, and give an unknown output after a write.
+write, and give an unknown output after a write or an enabled idle edge.
 
 The descriptor store is a register file with a write port and a read port,
-each with its own clock pin, and a bit write mask. Both clocks are ``clk`` and
-the mask is tied high. The kit's Verilog model of it has the ports of another
-memory, so the project writes its own: a write takes the masked bits at the
-rising edge of ``wclk``, a read returns the word held before the rising edge of
-``rclk``, and the output is unknown after a cycle without a read. The egress
-unit reads the head slot in every cycle, one cycle ahead of the release that
-takes the word. The head moves only with a second beat, two or more cycles
-before the next release, and a slot's descriptor is written before its second
-beat fills the slot, so the early read returns the word that the release
-would read. The register file's Liberty view gives 0.218 ns from the clock to
-the read data and 229.3 um2.
+each with its own clock pin, and a bit write mask. The mask is tied high. The
+kit's Verilog model of it has the ports of another memory, so the project
+writes its own: a write takes the masked bits at the rising edge of ``wclk``,
+a read returns the word held before the rising edge of ``rclk``, and the
+output is unknown after an edge without a read. The egress unit reads the
+head slot one cycle ahead of the release that takes the word, in every cycle
+in which the head slot is filled or a second beat arrives. A release can
+follow only such a cycle, because it needs the head slot filled and a second
+beat is what fills it. The head moves only with a second beat, two or more
+cycles before the next release, and a slot's descriptor is written before its
+second beat fills the slot, so the early read returns the word that the
+release would read. The register file's Liberty view gives 0.218 ns from the
+clock to the read data and 229.3 um2.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The kit's Liberty views of all three memories charge 1.345 pJ on each edge of
+each clock pin, whatever the enables hold, so a free-running pin costs
+2.29 mW at 850 MHz. Every memory clock pin is therefore driven through a
+``ppe_clock_gate`` of its own, inside the memory's wrapper, with ``scan_en``
+as the test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - gate enable
+     - launched by
+   * - instruction bank b
+     - ``ce_in``: a fetch request whose address selects bank b, or a code
+       access granted to it
+     - the fetch address and request registers of the engine, the code
+       access registers, the priority pointers
+   * - context, window and result memories
+     - ``ce_in``: the scheduler's read, save and shadow-load requests, and for
+       the window the header beat writes
+     - scheduler state registers, the lookup response
+   * - egress banks
+     - ``ce_in``: a beat write or the release read
+     - the engines' finished beats, the slot-filled bits and the head pointer
+   * - register file, ``wclk``
+     - ``wen_in``: a first beat written
+     - the engines' finished beats
+   * - register file, ``rclk``
+     - ``ren_in``: the head slot is filled or a second beat is written
+     - the slot-filled bits, the head pointer, the engines' finished beats
+
+Each gate's enable is the same signal as the memory's own enable, so the
+memory sees no edge in a cycle in which it would do nothing. While its clock
+stands, a memory holds its output. The project's models then keep the last
+read word, since they change the output only on a clock edge, and the
+Liberty views time the output only from a clock edge. Before the gates, the
+models gave an unknown output after every idle edge, so a use of a memory
+output in a cycle that follows no read showed in the bench as an unknown. The
+locked bench passed that way in release 1.1, and the logic that reads the
+outputs is unchanged, but with the gates the output holds instead and the
+bench can no longer see such a use.
 
 Engine count
 ------------
@@ -982,6 +1029,12 @@ tree the worst ``clk`` setup slack at SS is +102.2 ps
 (``build/flow/cts/cts.log``), and after global routing +78.3 ps
 (``build/flow/global_route/global_route.log``), both on estimated parasitics.
 
+Since release 1.2 the F1 stage also ends at each bank's clock gate, whose
+enable is the bank's ``ce_in`` (section Clocking). At global route of the base revision in the release
+1.2 runs, the fetch address register reaches the four gates' enables with
++288.8 to +469.2 ps of slack at SS, against +413.2 to +585.1 ps at the banks'
+``ce_in``, and the X stage ends at the fetch address register with +100.0 ps.
+
 Ports
 ~~~~~
 
@@ -1063,11 +1116,16 @@ the tap (``build/flow/RUNS.txt``, C2). The clock tree script then does the
 following:
 
 * builds the tree with LVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx16f), a
-  skew target of 30 ps and sink clusters of 48, with clock wires on M5
-* takes the clock pins of the ten memories off the tree first (both of the
-  register file's), and afterwards drives each memory through a BUFx4 of its
-  own beside the pins from the tree net whose
-  measured arrival comes nearest 50 ps ahead of the mean register
+  skew limit of 60 ps and sink clusters of 48, with clock wires on M5. The
+  builder holds back 46 to 50 ps of its limit for legalizing and routing, and
+  under a limit of 30 ps it padded the tree with delay levels (Flow-hash clock
+  tree record)
+* takes the eleven memory clock gates off the tree first, moves each beside
+  its memory's clock pin as an ICGx8DC (an ICGx1 takes about 110 ps at SS to
+  drive the pin's 25 fF, the ICGx8DC about 70 ps), and afterwards taps each
+  gate to the tree net within 40 um whose measured arrival at the memory pin
+  comes nearest 50 ps ahead of the mean register. A tap on a net high in the
+  tree, with a long wire to the gate, delays every register below that net
 * delays ``lite_clk`` at its root with BUFx4 (RVT) buffers until its mean
   register arrival is within 8 ps of the mean of ``clk``
 * restitches the scan chains leaf net by leaf net (section Scan)
@@ -1076,60 +1134,66 @@ following:
   repair holds the repair buffers at their size, and slew behind its new
   delay cells is repaired with buffers
 
-The SRAM clock lead is the one written exception to the skew target. Every
-macro input needs 50 ps of hold (55 ps derated), and the address and write
-paths have the slack to give (F1 above).
+The memory clock lead is the one written exception to the skew target, and
+the memory's gate sits on its path. Every macro input needs 50 ps of hold
+(55 ps derated), and the address and write paths have the slack to give (F1
+above). The gate's enable must arrive its setup time (about 120 ps at SS for
+the ICGx8DC) ahead of the gate's clock, which itself leads the memory pin by
+the gate's delay, where the memory's own enable must arrive 50 ps ahead of the
+pin. On the instruction banks this costs the F1 stage 97 to 124 ps of its
+slack at global route (section Critical loop), and the X stage, which ends at
+the fetch address register, is unchanged.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS, estimated parasitics
+   * - figure, estimated parasitics
      - target
      - result
-   * - ``clk`` mean register arrival
+   * - ``clk`` mean register arrival at SS
      -
-     - 327.3 ps
-   * - ``lite_clk`` mean register arrival
+     - 332.2 ps, 336.2 ps with the memory gates hung on
+   * - ``lite_clk`` mean register arrival at SS
      - balanced to ``clk``
-     - 328.3 ps, 7 delay buffers
-   * - memory clock lead over the mean register
+     - 343.1 ps, 8 delay buffers
+   * - memory clock lead over the mean register at SS
      - about 50 ps
-     - 23.5 to 57.0 ps after legalizing
+     - -5.6 to 58.1 ps after legalizing
    * - tree buffers, sinks
      -
-     - 988, 13,031
+     - 892, 9,073
+   * - worst hold slack into a memory, SS and FF, before repair
+     - 0 or better
+     - +50.0 ps, -15.8 ps
+   * - worst hold slack into a memory, SS and FF, after repair
+     - 0 or better
+     - +82.4 ps, +17.6 ps
    * - setup and hold after repair, SS
      - 0 or better
-     - +102.2 ps, +21.0 ps
+     - +73.6 ps, +15.2 ps
    * - setup and hold after repair, FF
      - 0 or better
-     - +276.7 ps, +9.9 ps
-   * - buffers in front of the 1,872 macro inputs
-     -
-     - 160, one of them from hold repair
-   * - register insertion delay, project clock check
-     - 300 ps
-     - 369.9 ps
-   * - register skew, project clock check
-     - 40 ps
-     - 90.3 ps
+     - +247.1 ps, +10.1 ps
 
-The figures down to the repair come from ``build/flow/cts/cts.log`` and
-``build/flow/cts/cts.rpt``, and the last three from the project's clock check
-(``build/flow/cts/clock_report.txt``). The check prices clock wire at the
-platform's mean clock RC rather than at M5's, which the tree builder uses, and
-misses both targets at SS (63.5 ps of skew at TT, 49.5 ps at FF). It is judged
-again on extracted parasitics. Port registers are kept within 30 ps of their
-clock's mean arrival.
+The figures are those of the base revision's tree stage in the release 1.2
+runs (``build/flow/cts/cts.log``, ``memory_hold_tree.rpt`` and
+``memory_hold.rpt`` beside it). Three memories got less than half the lead
+(the result memory, -5.6 ps, and instruction banks 1 and 2, 11.4 and 10.0 ps),
+because no tree net within 40 um of their gates arrives early enough, and
+hold repair covers their inputs. The project's clock check prices clock wire
+at the platform's mean clock RC rather than at M5's, which the tree builder
+uses, so it is judged on extracted parasitics only. Port registers are kept
+within 30 ps of their clock's mean arrival.
 
-On the extracted parasitics of the release runs of commit 453bce8 (Release 1.0
-sign-off record) the check reads 92.1 ps of skew and 398.5 ps of insertion at
-SS in the base revision, and 77.3 ps and 361.6 ps in the flow-hash revision.
-Both targets stay open. The Clock tree and hold study record gives the tree
-settings and structural changes that were tried.
+On the extracted parasitics of the release 1.2 runs (Release 1.2 sign-off
+record) the check reads 74.2 ps of skew and 335.8 ps of insertion at SS in the
+base revision, and 70.6 ps and 350.9 ps in the flow-hash revision (release
+1.1: 76.3 and 337.2 ps, 89.5 and 424.2 ps). Both targets stay open. The Clock
+tree and hold study record gives the tree settings and structural changes that
+were tried.
 
 Clock gates come from ``ppe_clock_gate`` (ICGx1_ASAP7_75t_R) on the register
-sets, the windows and the per-thread state, with
+sets, the windows, the per-thread state and every memory clock pin, with
 ``scan_en`` as the test enable. Synthesis keeps 236 clock gates in all
 (``build/flow/STATUS.txt``). Every gate in front of registers with a synchronous
 reset is also opened by its domain's synchronized reset, so a reset reaches the
@@ -1205,34 +1269,44 @@ The feed assumption is that each net is fed at its M9 block pins at the full
 supply. Any drop in the chip's own grid up to those pins is not in this budget
 and belongs to the chip, since the drops of the levels add.
 
+The block draws about 58 mA a rail on the bench workload. The table gives the
+base revision's power in the release 1.2 runs by class (Power inventory
+record), with the assumed array power that the drop analysis adds to each
+macro's Liberty power:
+
 .. list-table::
    :header-rows: 1
 
    * - load
      - power (mW)
    * - four instruction banks at 3 mW (the specification's figure)
-     - 12
+     - 12.00
    * - five 64x256 macros at 2 mW (the specification's figure)
-     - 10
+     - 10.00
    * - the 64x64 register file at 0.5 mW (derived below)
-     - 0.5
-   * - standard cells and clock tree at 850 MHz (estimate, no power run yet)
-     - 20
-   * - total
-     - 42.5, so 61 mA a rail
+     - 0.50
+   * - memory clock pins, each gated by its access
+     - 5.76
+   * - memory outputs and leakage
+     - 1.58
+   * - flops, clock tree and clock gates
+     - 5.73
+   * - logic, repair and hold buffers
+     - 4.49
+   * - total (flow-hash revision: 40.64)
+     - 40.07
 
-The requirements give no power for the register file. The drop analysis
-adds each macro's assumed figure to the power that its Liberty view gives on
-the workload, and the register file's view charges 1.345 pJ on every edge of
-each of its two clock pins, 4.6 mW at 850 MHz with both toggling. Its assumed
-array power is the specification's 2 mW for the 64x256 memory scaled to a
-quarter of the bits, 0.5 mW, set as ``macro_mw`` in
-``signoff/ppe_tile.common.toml`` beside the specification's figures.
+The requirements give no power for the register file. Its assumed array power
+is the specification's 2 mW for the 64x256 memory scaled to a quarter of the
+bits, 0.5 mW, set as ``macro_mw`` in ``signoff/ppe_tile.common.toml`` beside
+the specification's figures. The memories' Liberty views charge 1.345 pJ on
+every edge of each clock pin, 2.29 mW for a pin that runs free, which is why
+each pin has its own gate (section Memory clocks). Before the gates, in
+release 1.1, the clock pins drew 25.2 mW and the block 60.0 mW.
 
-The cell estimate is the two-engine plan's, kept because the one-engine tile
-has about the cell count that plan expected (46,231 against 48,000). With
-61 mA the grid must have an effective resistance under 21 / 61 = 0.34 ohm from
-the M9 pins to the worst point. The budget is split by grid level:
+With 58 mA the grid must have an effective resistance under 21 / 58 =
+0.36 ohm from the M9 pins to the worst point. The budget is split by grid
+level:
 
 .. list-table::
    :header-rows: 1
@@ -1248,10 +1322,35 @@ the M9 pins to the worst point. The budget is split by grid level:
    * - total
      - 21
 
-The instruction banks draw 17 mA within the 81.9 x 84 um of the bank column at
-the south edge. The column gets the M8 and M9 straps at the same pitch as the
-rest of the block, which puts three or four M9 straps of each net over it, and
-M5 straps over every bank. Static drop has not yet been analysed.
+The instruction banks draw 21 mA within the 81.9 x 84 um of the bank column
+at the south edge. The column gets the M8 and M9 straps at the same pitch as
+the rest of the block, which puts three or four M9 straps of each net over it,
+and M5 straps over every bank.
+
+The sign-off command's drop check, with each net fed at its M9 pins, reads in
+the release 1.2 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - base
+     - flow-hash
+     - worst point
+   * - ``VDD``
+     - 0.75% (5.24 mV)
+     - 0.75% (5.22 mV)
+     - clock cells west of the bank column
+   * - ``VSS``
+     - 0.75% (5.23 mV)
+     - 0.75% (5.23 mV)
+     - instruction bank 2
+
+The block keeps its drop under 2.0% of the supply on each rail, so that at
+least a third of the 3% is left to the chip's grid. In release 1.1 the worst
+point on both rails was the register file (2.77% and 2.78% on ``VDD``), which
+drew 5.2 mW through an 8.36 um wide macro with both clock pins running free.
+With its clocks gated it draws 0.98 mW, and it is no longer the worst point.
 
 Threshold voltages
 ------------------
