@@ -710,8 +710,8 @@ Sign-off status
 ---------------
 
 Both revisions have passed the whole sign-off in the release 1.2 runs
-(Release 1.2 sign-off record), whose layouts were built from commit c9ef761.
-The base revision passed 28 checks and the flow-hash revision 29, the extra one
+(Release 1.2 sign-off record), built from a clean checkout of commit 2f2f607.
+The base revision passed 27 checks and the flow-hash revision 28, the extra one
 being its ``frozen`` check, which found no change of outline, pin or pin order
 against the base revision. The project's own checks run ahead of the sign-off
 command. In both runs eight of the nine passed and the clock check failed, so

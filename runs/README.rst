@@ -182,3 +182,22 @@ over the core less the macros.
      - n/a
      - 40.3% to 41.5%
      - `Flow-hash clock tree <hash_tree.rst>`_
+   * - memory clock gates, trial
+     - base revision signed off with the gates and a skew limit of 30 ps
+       (commit 8c2ad03)
+     - +102.7
+     - 0
+     - +7.3 (FF)
+     - 6 edges
+     - 0 judged
+     - 41.8%
+     - `Release 1.2 sign-off <release_1_2.rst>`_ (Not checked)
+   * - release 1.2
+     - both revisions from a clean checkout of 2f2f607, ``SIGNOFF PASS``
+     - +87.0 (base), +85.6 (flow-hash)
+     - 0
+     - +10.5, +5.8 (FF)
+     - 7 and 8 edges
+     - 0 judged
+     - 41.9%, 42.2%
+     - `Release 1.2 sign-off <release_1_2.rst>`_

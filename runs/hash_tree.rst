@@ -558,3 +558,34 @@ hold buffer counts move by a few hundred between runs with small changes
 (1,283 and 1,925 in the base revision's T2 and T3), so one run each is weak
 evidence for them. The ``lite_clk`` balance ended 25 ps after ``clk`` in the
 flow-hash trials (21 ps in the release build), which was not looked into.
+
+Adopted
+-------
+
+The skew limit of 60 ps was taken into the flow for both revisions (commit
+77479d0), together with the memory clock gates, which take the gate's clock
+input off the tree and tap it within 40 um of the memory instead of hanging a
+buffer with a long wire on an upper tree net. The routed release 1.2 layouts
+read, with the project's clock check at SS on the final SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release 1.1, skew / insertion
+     - release 1.2, skew / insertion
+     - hold buffers, 1.1 and 1.2
+   * - base
+     - 76.3 / 337.2 ps
+     - 74.2 / 335.8 ps
+     - 3,641 and 3,786
+   * - flow-hash
+     - 89.5 / 424.2 ps
+     - 70.6 / 350.9 ps
+     - 5,054 and 3,077
+
+At the tree stage the builder reported paths of 7 to 10 levels (base) and 8
+to 9 levels (flow-hash). A trial build with the memory gates and the old limit
+of 30 ps had given the base tree 8 to 11 levels and a mean register arrival
+of 386.0 ps, against 332.2 ps with the new limit (Release 1.2 sign-off
+record). Both revisions still miss the plan's 40 ps and 300 ps targets.
