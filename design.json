@@ -5,6 +5,7 @@
     "rtl/ppe_sram_64x256.sv",
     "rtl/ppe_regfile_64x64.sv",
     "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_metal_revision.sv",
     "rtl/ppe_reset_sync.sv",
     "rtl/ppe_ifetch.sv",
     "rtl/ppe_csr.sv",

@@ -55,6 +55,7 @@ module ppe_csr #(
   logic [COUNTERS-1:0][31:0] counter;
   logic [2:0][31:0] staged_word;
   logic [31:0] read_value;
+  logic [3:0] metal_revision;
 
   // access decode
   // a request is taken in one cycle and done in the next from registered selects,
@@ -195,6 +196,10 @@ module ppe_csr #(
   assign code_address = req_address[13:4];
   assign code_wdata = {req_wdata, staged_word[2], staged_word[1], staged_word[0]};
 
+  ppe_metal_revision u_revision (
+    .revision(metal_revision)
+  );
+
   // read data
   always_comb begin
     read_value = 32'd0;
@@ -215,6 +220,8 @@ module ppe_csr #(
     end else if (req_address[15:6] == 10'h008) begin
       read_value = const_table[table_index*32 +: 32];
     end
+    if (req_address[15:2] == 14'h0003)
+      read_value = {28'd0, metal_revision};
   end
 
   always_ff @(posedge clk) begin
