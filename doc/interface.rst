@@ -178,8 +178,10 @@ AXI4-Lite port
 --------------
 
 The slave runs on ``lite_clk``. Addresses are byte addresses of 16 bits, data is
-32 bits, and there is no PROT. Every access is a whole 32-bit word; ``wstrb`` is
-ignored and the two low address bits are ignored. The response is always OKAY.
+32 bits, and there is no PROT. Every access is a whole 32-bit word and the two
+low address bits are ignored. In the base layers (``REVISION`` reads 0)
+``wstrb`` is ignored and the response is always OKAY. Metal revision 1 answers
+some accesses with SLVERR, as given under Error responses.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +233,45 @@ before a read whose addresses are accepted in the same cycle. Each access is
 passed to the core domain and completes there before its response is given. An
 access takes about eight ``lite_clk`` cycles, more for the code window while
 engines fetch from the same bank.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+Metal revision 1 (``REVISION`` reads 1) checks each access against the
+register map below, which is the same in both revisions, including
+``FEATURES`` and ``HASH_SEED``. A defined offset is one that the map names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+     - effect
+   * - read of a defined offset
+     - OKAY
+     - as in the base layers
+   * - read of an undefined offset
+     - SLVERR
+     - returns 0, with the timing of any other read
+   * - write of a defined offset, all four strobes set
+     - OKAY
+     - as in the base layers, also to a read-only register, which keeps its
+       value
+   * - write with any strobe clear, at any offset
+     - SLVERR
+     - changes nothing
+   * - write of an undefined offset
+     - SLVERR
+     - changes nothing
+
+SLVERR is ``2'b10``, so bit 0 of both responses stays 0. The strobes are
+sampled with the write data. A write that gets SLVERR is not passed to the
+core domain. When nothing else is in progress, its ``s_axil_bvalid`` rises at
+the ``lite_clk`` edge after the one at which the later of its address and data
+is taken, and the slave takes its next access as after any other write. An access that
+gets OKAY keeps the handshake and cycle counts of the base layers. A reset of
+either domain leaves no error pending: the first access after it is judged
+on its own offset and strobes.
 
 Scan ports
 ----------
@@ -294,6 +335,13 @@ after power-up until written.
      - RO
      - 0
      - bit 0 ``HASH``: 1 in the flow-hash revision, 0 in the base revision
+   * - 0x000C
+     - ``REVISION``
+     - RO
+     - see text
+     - bits 3:0 ``METAL``: the metal revision, 0 in the base layers of release
+       1.3 and 1 in metal revision 1. Other bits read 0. The value is set by
+       tie cells, so it holds through every reset
    * - 0x0010
      - ``CNT_HDR_IN``
      - RW
