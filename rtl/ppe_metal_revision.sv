@@ -10,11 +10,13 @@ module ppe_metal_revision (
     logic high;
     // verilator lint_on UNUSEDSIGNAL
 
-    TIELOx1_ASAP7_75t_R u_low (
+    (* keep *)
+    TIELOx1_ASAP7_75t_L u_low (
       .L(low)
     );
 
-    TIEHIx1_ASAP7_75t_R u_high (
+    (* keep *)
+    TIEHIx1_ASAP7_75t_L u_high (
       .H(high)
     );
 

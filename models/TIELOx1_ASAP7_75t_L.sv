@@ -1,4 +1,4 @@
-module TIELOx1_ASAP7_75t_R (
+module TIELOx1_ASAP7_75t_L (
   output L
 );
 

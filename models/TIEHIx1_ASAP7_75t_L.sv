@@ -1,4 +1,4 @@
-module TIEHIx1_ASAP7_75t_R (
+module TIEHIx1_ASAP7_75t_L (
   output H
 );
 
