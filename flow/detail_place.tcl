@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_stage global_place
+source [file join $project flow spares.tcl]
 
 # repair at the placement
 estimate_parasitics -placement

@@ -5,7 +5,6 @@ read_stage_corners final 1
 set reports $build/eco
 file mkdir $reports
 set eco_rounds 3
-set eco_hold_margin 5
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -126,7 +125,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ports [unbuffered_ports]
   puts [format "eco: round %d, %d pins over their slew limit, setup %.1f ps, hold %.1f ps, %d ports on logic" \
     $round [llength $slow] $setup $hold [llength $ports]]
-  if {![llength $slow] && $setup >= 0 && $hold >= 0 && ![llength $ports]} break
+  if {![llength $slow] && $setup >= 0 && $hold >= $hold_floor && ![llength $ports]} break
 
   set before [net_pins]
   set masters [dict create]
@@ -158,10 +157,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
   }
-  # hold repair pads ends that already meet it, so it runs only on a miss
-  if {[worst_hold] < 0} {
+  # hold repair pads ends that already meet it, so it runs only below the floor
+  if {[worst_hold] < $hold_floor} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+    repair_timing -hold -hold_margin [expr {$hold_floor + 5}] -max_utilization $repair_utilization
     set_dont_use $hold_cells
   }
 

@@ -104,6 +104,22 @@ set engine_channel_west {g_engine\[0\].u_engine.u_context_ram.u_macro}
 set engine_channel_east {u_ifetch.g_bank\[0\].u_bank.u_macro}
 set engine_channel_density 30
 
+# spares
+# a group every 25 um over the core and along the north, west and east edges,
+# and every 10 um along the south edge, whose AXI4-Lite slave runs on lite_clk
+set spare_pitch 25.0
+set spare_edge_pitch 25.0
+set spare_south_pitch 10.0
+set spare_edge_inset 1.5
+set spare_mix {
+  INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_R 1 HB3xp67_ASAP7_75t_R 1
+}
+set spare_port_mix {BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_R 1}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # scan
 set scan_chain_count 16
 set scan_lite_chain 15
@@ -146,7 +162,9 @@ set memory_wire_delay 0.003
 # timing repair after the tree and on routes
 # delay cells are freed for hold repair alone
 set setup_margin 15
-set hold_margin 10
+# the routed hold floor at FF, which a metal-only reroute must leave standing
+set hold_floor 15
+set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_utilization 75
 
