@@ -67,7 +67,7 @@ global_place: $(FLOW_BUILD)/global_place/ppe_tile.def
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/global_place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) flow/detail_place.tcl flow/timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/timing.tcl,)
 
 $(FLOW_BUILD)/place/ppe_tile.def: $(FLOW_BUILD)/place/inputs.sha
 	$(call run_layout,flow/detail_place.tcl,$(@D)/detail_place.log)
@@ -145,11 +145,19 @@ views: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppe_tile_$(corner)
 
 # scripted round on the routed database for the last violations, then the
 # final stage again from its result
-eco:
+# The round runs once for each final stage, so that the released database is
+# rebuilt, never repaired a second time.
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/final/inputs.sha FORCE
+	$(call stamp,$(FLOW_BUILD)/final/inputs.sha $(FLOW_COMMON) flow/eco.tcl flow/finish.tcl flow/corner_timing.tcl,)
+
+$(FLOW_BUILD)/eco/done: $(FLOW_BUILD)/eco/inputs.sha $(FINAL).def
 	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/eco/eco.log)
 	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final/finish_eco.log,FINISH_FROM=eco)
 	rm -f $(FINAL).gds
 	$(MAKE) --no-print-directory gds
+	touch $@
+
+eco: $(FLOW_BUILD)/eco/done
 
 # picture of the placed design
 $(FLOW_BUILD)/place/ppe_tile.png: $(FLOW_BUILD)/place/ppe_tile.def flow/picture.tcl
@@ -207,13 +215,39 @@ SIGNOFF_CONFIG ?= signoff/ppe_tile.toml
 SIGNOFF_PICTURE ?= readme-picture
 SIGNOFF_JOBS ?= 8
 REVISION ?= base
-signoff:
+revision-signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
 	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION); own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
 	test $$own -eq 0 && test $$status -eq 0
+
+# every configuration in turn, each judged whatever the ones before gave
+SIGNOFF_TARGETS := base-signoff hash-signoff
+.PHONY: revision-signoff base-signoff hash-signoff
+base-signoff: revision-signoff
+hash-signoff: hash-revision-signoff
+signoff:
+	@failed=; for target in $(SIGNOFF_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target; status=$$?; \
+	  echo "signoff: make $$target exited $$status"; \
+	  test $$status -eq 0 || failed="$$failed $$target"; \
+	done; \
+	for target in $(SIGNOFF_TARGETS); do \
+	  case " $$failed " in *" $$target "*) echo "failed: $$target";; *) echo "passed: $$target";; esac; \
+	done; \
+	test -z "$$failed"
+
+# digest of the released base layers, and the check of a rebuild against it
+BASE_LAYERS = eco/base_layers_$(REVISION).txt
+.PHONY: base-layers-digest base-layers-check
+base-layers-digest: eco
+	$(PYTHON_EXE) scripts/base_layers.py --def $(FINAL).def --write $(BASE_LAYERS) \
+	  --label "the $(REVISION) revision's release 1.3 database"
+
+base-layers-check: eco
+	$(PYTHON_EXE) scripts/base_layers.py --def $(FINAL).def --check $(BASE_LAYERS)
 
 # flow-hash revision
 # the patch in eco/ is applied to a copy of the RTL, and the same flow runs in
