@@ -5,6 +5,7 @@
   "build/hash/src/rtl/ppe_sram_64x256.sv",
   "build/hash/src/rtl/ppe_regfile_64x64.sv",
   "build/hash/src/rtl/ppe_clock_gate.sv",
+  "build/hash/src/rtl/ppe_metal_revision.sv",
   "build/hash/src/rtl/ppe_reset_sync.sv",
   "build/hash/src/rtl/ppe_ifetch.sv",
   "build/hash/src/rtl/ppe_csr.sv",
