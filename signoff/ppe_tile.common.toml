@@ -79,15 +79,10 @@ reason = "asynchronous reset pins, released through a two-flop synchronizer in t
 
 [[allow]]
 what = "unread_input"
-names = ["s_axil_wstrb"]
-reason = "every AXI4-Lite access is a whole word, so the interface ignores the write strobes"
-
-[[allow]]
-what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every AXI4-Lite access is a whole 32-bit word, so the two low address bits are ignored"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
-reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite responses are OKAY (2'b00) or, in metal revision 1, SLVERR (2'b10), so bit 0 is always 0"

@@ -1,4 +1,4 @@
-include = ["signoff/ppe_tile.limits.toml", "signoff/ppe_tile.common.toml"]
+include = ["signoff/ppe_tile.limits.toml", "signoff/ppe_tile.common.toml", "signoff/ppe_tile.responses.toml"]
 name = "ppe_tile-hash"
 design = "designs/ppe_tile_hash.json"
 
