@@ -16,7 +16,7 @@
    logic select_code;
    logic select_code_bank;
    logic [COUNTERS-1:0] select_counter;
-@@ -78,6 +80,7 @@
+@@ -79,6 +81,7 @@
        select_control <= req_address[15:2] == 14'h0000;
        select_dispatch <= req_address[15:6] == 10'h004;
        select_const <= req_address[15:6] == 10'h008;
@@ -24,7 +24,7 @@
        select_code <= code_window;
        select_code_bank <= code_bank_access;
        for (int index = 0; index < COUNTERS; index++)
-@@ -173,6 +176,16 @@
+@@ -174,6 +177,16 @@
      end
    end
  
@@ -41,7 +41,7 @@
    // code window staging
    for (genvar index = 0; index < 3; index++) begin : g_stage
      logic stage_clk;
-@@ -202,12 +215,14 @@
+@@ -207,12 +220,14 @@
        case (req_address[7:2])
          6'h00: read_value = {31'd0, run};
          6'h01: read_value = {15'd0, quiet, 1'b0, headers_in_tile, 6'd0, 2'(ENGINES)};
@@ -221,7 +221,7 @@
      .headers_in_tile(headers_in_tile),
      .quiet(quiet),
      .event_hdr_in(event_hdr_in),
-@@ -318,7 +320,8 @@
+@@ -319,7 +321,8 @@
        .rsp_slot(rsp_slot),
        .rsp_data(rsp_data),
        .dispatch_table(dispatch_table[engine*160 +: 160]),
