@@ -11,6 +11,8 @@ import layout_files
 
 SPARE = re.compile(r"spare_")
 NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+# lite_clk spares serve the AXI4-Lite slave, so their reach is measured from it
+LITE_LOGIC = re.compile(r"^u_axil_slave\.")
 
 
 class Buckets:
@@ -66,6 +68,7 @@ def main():
 
     spares = defaultdict(list)
     logic = []
+    lite_logic = []
     cell_area = 0.0
     for component in design.components.values():
         macro = macros.get(component.master)
@@ -85,6 +88,8 @@ def main():
             spares[kind].append((centre, macro.area))
         else:
             logic.append(centre)
+            if LITE_LOGIC.match(component.name):
+                lite_logic.append(centre)
     if not spares:
         print(f"spare report: no spare cells in {args.def_file}")
         return 1
@@ -93,14 +98,19 @@ def main():
     total_area = sum(area for group in spares.values() for _, area in group)
     total_count = sum(len(group) for group in spares.values())
     print(f"spare cells of {args.label or args.def_file}")
-    print(f"{'kind':24} {'count':>6} {'area um2':>9} {'farthest logic cell um':>23}")
+    print(f"{'kind':32} {'count':>6} {'area um2':>9} {'farthest logic cell um':>23}")
     for kind in sorted(spares):
         group = spares[kind]
         buckets = Buckets([centre for centre, _ in group], 10 * units)
-        farthest = max(buckets.nearest(x, y) for x, y in logic) / units
+        served = lite_logic if kind.endswith("on lite_clk") else logic
+        if not served:
+            print(f"spare report: no cells for {kind} to serve")
+            return 1
+        farthest = max(buckets.nearest(x, y) for x, y in served) / units
         area = sum(item[1] for item in group)
-        print(f"{kind:24} {len(group):6d} {area:9.2f} {farthest:23.1f}")
-    print(f"{'all':24} {total_count:6d} {total_area:9.2f}")
+        print(f"{kind:32} {len(group):6d} {area:9.2f} {farthest:23.1f}")
+    print(f"{'all':32} {total_count:6d} {total_area:9.2f}")
+    print(f"lite_clk flops are measured from the {len(lite_logic)} cells of the AXI4-Lite slave")
     print(f"standard-cell area {cell_area:.1f} um2 without taps and fillers, spares "
           f"{100 * total_area / cell_area:.2f}% of it; {len(logic)} other cells")
     return 0
