@@ -24,14 +24,16 @@ ENABLE = {"clk": "ce_in", "wclk": "wen_in", "rclk": "ren_in"}
 ACTIVITY = re.compile(r'^set "::so::activity\(((?:[^\\)]|\\.)+)\)" \{(\S+) (\S+)\}$')
 
 CLASSES = ["memory clock pins", "memory outputs and leakage", "memory arrays (assumed)", "clock tree", "clock gates",
-           "flops", "hold buffers", "repair buffers", "logic", "taps, fill, decap and tie"]
+           "flops", "spare flops", "hold buffers", "repair buffers", "logic", "spare gates and ties",
+           "taps, fill, decap and tie"]
 
 # the report's own groups and the classes that make them up
 # the groups are held to 1 uW, so that even one clock buffer taken for logic shows
 GROUPS = {
     "clock_power_mw": ["clock tree", "clock gates"],
-    "sequential_power_mw": ["flops"],
-    "combinational_power_mw": ["hold buffers", "repair buffers", "logic", "taps, fill, decap and tie"],
+    "sequential_power_mw": ["flops", "spare flops"],
+    "combinational_power_mw": ["hold buffers", "repair buffers", "logic", "spare gates and ties",
+                               "taps, fill, decap and tie"],
     "macro_power_mw": CLASSES[:3],
 }
 GROUP_TOLERANCE_MW = 0.001
@@ -176,6 +178,8 @@ def kind_of(instance, cell, macro_figures):
         raise CannotRun(f"{instance} is of {cell}, neither a standard cell nor a macro with an assumed array figure")
     if cell.startswith("ICG"):
         return "clock gates"
+    if instance.startswith("spare_"):
+        return "spare flops" if FLOP.match(cell) else "spare gates and ties"
     if FLOP.match(cell):
         return "flops"
     if PHYSICAL.match(cell):
