@@ -1270,4 +1270,84 @@ package ppe_programs_pkg;
     return spread_out(p, base, spread);
   endfunction
 
+  // Writes all four context words and parks on a lookup. Its first bundle
+  // after the park issues a second lookup without parking and reads a
+  // register of every word, so it can issue only once the whole context is
+  // back.
+  function automatic program_t resume_program(int base);
+    program_t p;
+    bundle_t b;
+    b = '0;
+    b = extract(b, 0, 24, OFF_SEQUENCE);
+    b = extract(b, 1, 25, 40);
+    b = alu(b, 0, OP_XOR, 1, SRC_DESC_LO, c(9));
+    b = alu(b, 1, OP_ADD, 9, SRC_DESC_HI, c(1));
+    p.push_back(b);
+    b = '0;
+    b = extract(b, 0, 27, 100);
+    b = extract(b, 1, 28, 230);
+    b = alu(b, 0, OP_ADD, 17, SRC_DESC_LO, c(2));
+    b = alu(b, 1, OP_XOR, 26, SRC_DESC_HI, c(3));
+    p.push_back(b);
+    p.push_back('0);
+    b = '0;
+    b = lkwait(b, 0);
+    p.push_back(b);
+    b = '0;
+    b = lkup(b, 1);
+    b = alu(b, 0, OP_ADD, 2, 1, 9);
+    b = alu(b, 1, OP_XOR, 3, 17, 26);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 0, 2);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 1, 3);
+    b = wait_all(b);
+    p.push_back(b);
+    b = '0;
+    b = alu(b, 0, OP_XOR, 4, res(0, 0), res(1, 1));
+    p.push_back(b);
+    p.push_back('0);
+    b = '0;
+    b = rewrite(b, 4'b1111, 2, 4);
+    b = done(b);
+    p.push_back(b);
+    return p;
+  endfunction
+
+  // One segment of straight code that reads no register until its lookup.
+  // It ends by parking on that lookup, or by DONE in the bundle after it.
+  function automatic program_t runner_program(int base, int length, bit by_done);
+    program_t p;
+    bundle_t b;
+    b = '0;
+    b = extract(b, 0, 24, OFF_SEQUENCE);
+    b = extract(b, 1, 25, 72);
+    p.push_back(b);
+    for (int i = 1; i < length - 2; i++) begin
+      b = '0;
+      b = alu(b, 0, OP_ADD, 1 + i % 20, c(0), c(1));
+      p.push_back(b);
+    end
+    if (by_done) begin
+      b = '0;
+      b = lkup(b, 0);
+      p.push_back(b);
+      b = '0;
+      b = rewrite(b, 4'b1111, 1, 25);
+      b = done(b);
+      p.push_back(b);
+    end else begin
+      b = '0;
+      b = lkwait(b, 0);
+      p.push_back(b);
+      b = '0;
+      b = rewrite(b, 4'b1111, 1, res(0, 2));
+      b = done(b);
+      p.push_back(b);
+    end
+    return p;
+  endfunction
+
 endpackage

@@ -71,6 +71,7 @@ package ppe_tb_pkg;
   localparam bit [15:0] A_CTRL = 16'h0000;
   localparam bit [15:0] A_STATUS = 16'h0004;
   localparam bit [15:0] A_FEATURES = 16'h0008;
+  localparam bit [15:0] A_REVISION = 16'h000C;
   localparam bit [15:0] A_CNT_HDR_IN = 16'h0010;
   localparam bit [15:0] A_CNT_HDR_OUT = 16'h0014;
   localparam bit [15:0] A_CNT_FRAME_DROP = 16'h0018;
@@ -78,6 +79,9 @@ package ppe_tb_pkg;
   localparam bit [15:0] A_CNT_LKUP_RSP = 16'h0020;
   localparam bit [15:0] A_CNT_RSP_DROP = 16'h0024;
   localparam bit [15:0] A_HASH_SEED = 16'h0040;
+
+  // metal revision that REVISION must read
+  localparam logic [3:0] METAL_REVISION = 4'd0;
 
   function automatic bit [15:0] a_dispatch(int k);
     return 16'h0100 + 16'(4 * k);

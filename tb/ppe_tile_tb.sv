@@ -214,6 +214,9 @@ module ppe_tile_tb;
   bit [159:0] request_last = '0;
   int requests_taken = 0;
   int hold_oldest = 0;
+  bit log_requests = 0;
+  longint logged_edges[$];
+  bit [7:0] logged_tags[$];
 
   initial begin
     foreach (out_valid[i]) out_valid[i] = 0;
@@ -485,6 +488,10 @@ module ppe_tile_tb;
     if (verbose) $display("cycle %0d: request tag %02h key %038h", cycle, tag, key);
     exp_lkup_req++;
     requests_taken++;
+    if (log_requests) begin
+      logged_edges.push_back(cycle);
+      logged_tags.push_back(tag);
+    end
     if (int'(tag[7:6]) >= engines || tag[1:0] > 2'd1) begin
       error($sformatf("request tag %02h names no engine or result slot", tag));
       return;
@@ -1116,6 +1123,7 @@ module ppe_tile_tb;
     reg_read(A_FEATURES, data);
     hash_rev = data[0];
     if (data[31:1] !== '0) error($sformatf("FEATURES reads %08h", data));
+    reg_expect(A_REVISION, 32'(METAL_REVISION), '1, "REVISION after reset");
     reg_expect(A_HASH_SEED, hash_rev ? 32'hFFFF_FFFF : 32'h0, '1, "HASH_SEED after reset");
     reg_expect(A_CTRL, 0, '1, "CTRL after reset");
     model.hash_rev = hash_rev;

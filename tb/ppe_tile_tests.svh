@@ -350,6 +350,60 @@
     $display("bench: latency after a park %0d cycles, reading result slot 0 %0d, slot 1 %0d", parked, slot0, slot1);
   endtask
 
+  // Thread A parks, thread B runs a segment of 40 bundles on the same engine
+  // while A's answer comes back, then B parks or ends and A's first bundle
+  // issues a lookup. With more engines, one header of a one-bundle program
+  // goes to each other engine between A and B.
+  task automatic switch_sample(input bit by_done, output int cost, output int lead);
+    int fixed;
+    int answer_latency;
+    load_program(640, runner_program(640, 40, by_done));
+    wait_idle("before a switch sample");
+    fixed = fixed_latency;
+    answer_latency = 10;
+    fixed_latency = answer_latency;
+    logged_edges.delete();
+    logged_tags.delete();
+    log_requests = 1;
+    send_random(13);
+    for (int i = 1; i < engines; i++) send_random(15);
+    send_random(14);
+    wait_idle("after a switch sample");
+    log_requests = 0;
+    fixed_latency = fixed;
+
+    // requests of A on slot 0, B on slot 0, A on slot 1, all on one engine
+    cost = -1;
+    lead = 0;
+    if (logged_tags.size() == 3 && logged_tags[0][1:0] == 2'd0 && logged_tags[2] == (logged_tags[0] | 8'd1)
+        && logged_tags[1][7:6] == logged_tags[0][7:6]) begin
+      cost = int'(logged_edges[2] - logged_edges[1]) - (by_done ? 2 : 1);
+      lead = int'(logged_edges[1] - logged_edges[0]) - answer_latency;
+    end
+  endtask
+
+  // Printed and not judged, because nothing at the ports tells when a
+  // waiting thread counts as already loaded.
+  task automatic check_switch_cost();
+    int park_cost;
+    int done_cost;
+    int park_lead;
+    int done_lead;
+    load_program(600, resume_program(600));
+    load_program(690, timing_program(690, 1, 0));
+    set_dispatch(13, 600);
+    set_dispatch(14, 640);
+    set_dispatch(15, 690);
+    switch_sample(0, park_cost, park_lead);
+    switch_sample(1, done_cost, done_lead);
+    if (park_cost < 0 || done_cost < 0) begin
+      $display("bench: switch cost not measured, the lookups of a sample came from two engines or in another order");
+    end else begin
+      $display("bench: switch to a thread answered %0d and %0d cycles before costs %0d cycles after a park and %0d after DONE",
+               park_lead, done_lead, park_cost, done_cost);
+    end
+  endtask
+
   // bank conflicts: both engines fetch from bank 0 in the same cycles
 
   task automatic test_conflict();
@@ -374,6 +428,9 @@
     latency_max = 8;
     reg_write(A_CTRL, 1);
     check_costs();
+    check_switch_cost();
+    set_dispatch(13, bases[13 % 5]);
+    set_dispatch(14, bases[14 % 5]);
 
     // parks with no other thread ready, so the same thread comes back
     for (int i = 0; i < 4; i++) begin
@@ -420,6 +477,8 @@
     reg_expect(A_STATUS, 32'(engines), 32'h0000_7F03, "STATUS after a write");
     reg_write(A_FEATURES, '1);
     reg_expect(A_FEATURES, 32'(hash_rev), '1, "FEATURES after a write");
+    reg_write(A_REVISION, '1);
+    reg_expect(A_REVISION, 32'(METAL_REVISION), '1, "REVISION after a write");
     reg_write(A_HASH_SEED, 32'h1234_5678);
     reg_expect(A_HASH_SEED, hash_rev ? 32'h1234_5678 : 32'h0, '1, "HASH_SEED after a write");
     if (hash_rev) model.hash_seed = 32'h1234_5678;
@@ -454,7 +513,7 @@
     reg_expect(a_const(5), data, '1, "CONST[5] after a write at offset +1");
 
     // unmapped offsets read 0 and change nothing
-    unmapped = '{16'h000C, 16'h0028, 16'h003C, 16'h0044, 16'h0080, 16'h00FC, 16'h0140, 16'h01FC,
+    unmapped = '{16'h0028, 16'h002C, 16'h003C, 16'h0044, 16'h0080, 16'h00FC, 16'h0140, 16'h01FC,
                  16'h0240, 16'h0300, 16'h1000, 16'h3FFC, 16'h8000, 16'h8100, 16'h8200, 16'hC000, 16'hFFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], '1);
@@ -595,6 +654,7 @@
     if (data[16] !== 1'b1) error("STATUS.QUIET is 0 in the quiet period");
     reg_expect(A_CTRL, 0, '1, "CTRL after the core reset");
     reg_expect(A_HASH_SEED, hash_rev ? 32'hFFFF_FFFF : 32'h0, '1, "HASH_SEED after the core reset");
+    reg_expect(A_REVISION, 32'(METAL_REVISION), '1, "REVISION after the core reset");
     reg_expect(A_CNT_HDR_IN, 0, '1, "CNT_HDR_IN after the core reset");
     reg_expect(A_CNT_HDR_OUT, 0, '1, "CNT_HDR_OUT after the core reset");
     reg_expect(A_CNT_LKUP_REQ, 0, '1, "CNT_LKUP_REQ after the core reset");
@@ -774,6 +834,7 @@
       else if (data !== exp_hdr_in) error($sformatf("CNT_HDR_IN reads %08h after an idle lite reset, %08h expected", data, exp_hdr_in));
       reg_expect(a_const(3), model.consts[3], '1, "CONST[3] after an idle lite reset");
       reg_expect(A_CTRL, 1, '1, "CTRL after an idle lite reset");
+      reg_expect(A_REVISION, 32'(METAL_REVISION), '1, "REVISION after an idle lite reset");
     end
   endtask
 
