@@ -401,13 +401,94 @@ re-run.
        both ports free.
      - Sign-off check ``electrical`` in the release 1.2 runs.
    * - C11
-     - minor, open
+     - minor
      - With a memory's clock gated, its model holds the last read word
        instead of giving an unknown after an idle cycle, so the bench can no
        longer see a use of a memory output in a cycle that follows no read.
-     - None. The logic that reads the outputs is unchanged since release
-       1.1, whose bench run passed with the unknowns.
-     - Not checked by a new test, since the bench is locked.
+     - None in the RTL. The logic that reads the outputs is unchanged since
+       release 1.1, whose bench run passed with the unknowns. From release
+       1.3 the bench binds an assertion to each memory's consumer that fails
+       on a use of the output in a cycle that follows no read.
+     - Assertions bound into every memory's consumer (Merlon-PPE testbench,
+       section Bound assertions) in ``make bench-engines`` at one to three
+       engines.
+
+The plan for metal-only changes (spare cells, the revision register and the
+error responses of metal revision 1 as the first such change) was reviewed in
+the same way, and gave rows E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - serious
+     - The write strobes are valid only in the cycle that takes the write
+       data, and the slave keeps only the data. A ``clk`` register for them
+       would miss setup by 1,176 - 1,180 - 70 = -74 ps against the AXI4-Lite
+       input delay, and a ``clk`` register driving a response port would miss
+       by the same.
+     - The strobe and response registers are ``lite_clk`` flops. The spare
+       groups along the south edge each hold a ``lite_clk`` flop beside a
+       ``clk`` one, and every spare flop's clock pin is on its tree before
+       the tree is built. Plan, Spare cells.
+     - Metal revision 1 sign-off checks ``slack`` and ``constrained`` on the
+       strobe and response paths.
+   * - E2
+     - serious
+     - In the base layers the strobe pins drive nothing, so they get no port
+       buffer. A change that reads them needs a buffer at each (sign-off's
+       electrical check) and about 50 ps from pin to register at FF for hold
+       (35 ps of derate spread, 10 ps of uncertainty and the hold time), which
+       release 1.2 got from delay cells that a metal change cannot add.
+     - The south-edge groups, every 10 um, carry a second buffer and a second
+       HB1 delay cell besides the group's own, for new port paths. The change
+       takes its port buffers and hold delay from them.
+     - Metal revision 1 sign-off checks ``electrical`` and ``slack`` (hold at
+       FF) and the ECO record of each patched net.
+   * - E3
+     - moderate
+     - Either spares by the slave serve the new registers, or release 1.3
+       carries registers for the strobes and the two response bits, loaded
+       with their present values, for the change to rewire. Registers that
+       drive nothing or hold a constant would be removed by synthesis, kept
+       only by attributes, and read by no test.
+     - Spares. The base layers hold no logic without a function, and the same
+       spares serve any later change.
+     - Release 1.3 sign-off checks ``equiv`` and ``rtl`` on both revisions.
+   * - E4
+     - serious
+     - FF hold was +5.8 ps (flow-hash) and +10.5 ps (base) in release 1.2. An
+       incremental reroute also moves neighbouring nets and clock trunks (7 ps
+       of slack seen in a reroute), and a metal-only change can add no hold
+       cell beyond the spares.
+     - Hold is repaired to 20 ps at the tree and global route, and the routed
+       round repairs again below a floor of 15 ps.
+     - Release 1.3 sign-off check ``slack`` (hold at FF), and the slack of
+       every net in the metal revisions' ECO record.
+   * - E5
+     - serious
+     - No database is committed, so a metal revision starts from a rebuild of
+       release 1.3. A change to any stage input (flow settings, constraints,
+       the tools' make include, the thread count) would give another "1.3",
+       against which the frozen check would still pass. ``make signoff``'s
+       base target also exits non-zero on the open clock target, and the
+       routed repair round removes fillers, buffers ports, adds hold cells
+       and refills, none of which a metal-only stage may do.
+     - A digest of each revision's base layers (instances, masters, places,
+       orientations, fill, pins and rows) is committed with its generator, and
+       the metal stage checks the rebuild against it and stops on any
+       difference. The routed repair round is a stamped stage that runs once
+       for each final stage. The metal stage depends on the release
+       databases, not on a sign-off verdict, and runs its own script with no
+       repair command, placement or fill.
+     - ``make base-layers-check`` and the ``frozen`` check of the metal
+       revisions' sign-off.
 
 The following cases were worked through without a fault: the bundle fields
 (41 + 15 + 21 + 21 + 15 + 15 = 128 bits, with 10-bit targets, 9-bit offsets
