@@ -271,6 +271,15 @@ a slave leaving its reset would see ``req`` and ``ack`` low during a code write
 still waiting for its bank, start a new access, and take the old access's
 ``ack`` as its own.
 
+``REVISION`` is read from ``ppe_metal_revision``, a wrapper that holds a low
+and a high tie cell for each of its four bits and connects the bit to one of
+them by a localparam. Both cells carry the keep attribute, so synthesis keeps
+the high ties although they drive nothing, and the layout places each high
+tie beside its low tie and keeps both dont_touch. A metal change moves a bit
+by moving its net from one tie's output to the other, with no new cell. For
+equivalence the wrapper is a constant, since the tie cells' Liberty function
+is 0 or 1.
+
 Engine pipeline
 ---------------
 
@@ -1093,6 +1102,16 @@ registers lie west of the banks, most of them farther from their pins than the
 ``u_ingress.slots_used[6]`` at +81.8 ps, and the reset bounds have +987.9 ps
 (``build/flow/STATUS.txt``, ideal clocks).
 
+Hold floor
+~~~~~~~~~~
+
+Hold is repaired to 20 ps at the tree and at global route, and the routed
+round repairs again wherever FF hold falls below 15 ps. The floor leaves room
+for a metal-only change, which reroutes its own nets and moves neighbouring
+wires and clock trunks (a reroute on a routed database has been seen to move
+slack by 7 ps), and which can add no hold cell beyond the spares. Release 1.2
+had +10.5 ps (base) and +5.8 ps (flow-hash) at FF.
+
 Clocking
 --------
 
@@ -1259,6 +1278,72 @@ shift time is set by the longest chain, 878 cycles in the base revision and
 880 in the flow-hash revision, 8.78 and 8.80 us a load at 100 MHz. The shift mode runs both clocks at 10 ns, in phase, with ``scan_en`` and
 ``scan_mode`` at 1. The scan shift simulation passes through all 16 chains on
 the final netlist of both release runs (15,837 and 15,868 bits).
+
+Spare cells
+-----------
+
+Both revisions carry spare cells from release 1.3 on, so that a late fix can
+be made in the metal and via masks alone. The spares are placed by
+``flow/spares.tcl`` at the start of detailed placement, before any repair, by
+a rule that does not depend on the netlist:
+
+* a group every 25 um over the core, on a grid of 9 columns and 6 rows;
+* a group every 25 um along the north, west and east edges, 1.5 um inside
+  the core, for the header and lookup interface logic;
+* a group every 10 um along the south edge, for the AXI4-Lite slave, the
+  scan ports and the clock and reset pins.
+
+A group that falls on a macro or its halo moves to the nearest side of it
+that is free. The legalizer then spreads each group's cells around its
+point, and the cells are never moved or resized for a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a group
+     - count
+     - use in a change
+   * - INVx1, NAND2x1, NOR2x1 (LVT)
+     - 2 each
+     - any logic, also as the complement of a flop's QN
+   * - AOI21x1, OAI21x1, XOR2x2 (LVT)
+     - 1 each
+     - muxes, enables, compares
+   * - BUFx4 (LVT)
+     - 1, 2 on the south edge
+     - a port buffer or a long wire
+   * - HB1xp67, HB3xp67 (RVT)
+     - 1 each, a second HB1 on the south edge
+     - hold delay, as hold repair uses them
+   * - SDFHx1 (RVT) on ``clk``
+     - 1
+     - a new core register
+   * - SDFHx1 on ``lite_clk``
+     - 1, south edge only
+     - a new AXI4-Lite register
+   * - TIELOx1 (LVT)
+     - 1
+     - ties every input of the group low
+
+The mix follows the kinds that the netlist uses most, in the drives that
+repair and synthesis leave free. The gates are dont_touch, with their inputs
+tied and their outputs open. The flops are scan flops like every other
+register, with D, SI and SE tied low, and are left free for the tree builder,
+which stops on a dont_touch sink. Each flop's clock pin is placed on its
+tree, ``clk`` or ``lite_clk``, before the tree is built, so the tree builder
+balances it like any other sink and a change needs no new clock wire.
+
+The spare flops are kept off the scan chains. On a chain they would need
+their clock's chain (the ``lite_clk`` flops on chain 15), and a change that
+uses one would still leave its D pin tied in shift, so it would add no
+observability but move every later flop of the chain by one place. Off the
+chains, a register that a change builds from a spare is not scanned. Its
+faults are covered only by functional tests, and the chain lengths stay as
+released.
+
+The budget is about 2% of the standard-cell area. A late fix in a block of
+this size touches some tens of gates, and the spares are spread so that any
+such fix finds every kind within about 18 um of the logic that it joins.
 
 IR drop budget
 --------------
