@@ -272,6 +272,35 @@ hash-%: hash-rtl
 	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_BUILD) RTL_FILES="$(HASH_RTL)" \
 	  SIGNOFF_CONFIG=signoff/ppe_tile_hash.toml SIGNOFF_PICTURE=picture REVISION=hash $*
 
+# metal revision 1
+# eco/axil_errors.patch is applied to copies of the RTL and the bench, after
+# eco/hash.patch for the flow-hash revision, and the change is made on each
+# revision's release 1.3 database by reconnecting spare and tie cells
+METAL_PATCH := eco/axil_errors.patch
+BASE_RTL := $(sort $(wildcard rtl/*.sv))
+TB_FILES := $(sort $(wildcard tb/*))
+METAL_BUILD := build/metal
+HASH_METAL_BUILD := build/hash_metal
+
+$(METAL_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(BASE_RTL) $(TB_FILES) $(METAL_PATCH),)
+
+$(HASH_METAL_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(BASE_RTL) $(TB_FILES) eco/hash.patch $(METAL_PATCH),)
+
+%/src/applied: %/src/inputs.sha
+	rm -rf $(@D)/rtl $(@D)/tb
+	mkdir -p $(@D)/rtl $(@D)/tb
+	cp $(BASE_RTL) $(@D)/rtl/
+	cp $(TB_FILES) $(@D)/tb/
+	$(if $(findstring hash,$(@D)),patch -p1 -s -F0 --no-backup-if-mismatch -d $(@D) < eco/hash.patch)
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(@D) < $(METAL_PATCH)
+	touch $@
+
+.PHONY: metal-src hash-metal-src
+metal-src: $(METAL_BUILD)/src/applied
+hash-metal-src: $(HASH_METAL_BUILD)/src/applied
+
 # pin order of the two revisions
 # the files are read and never built here, so a missing one fails the check
 PIN_ORDER_BASE ?= build/flow/views/ppe_tile.pins.csv
