@@ -107,10 +107,15 @@ def check_chains(report, design, macros, chains):
         report.item(spread <= max(1, max(core_lengths) // 100),
                     f"clk chain lengths: {min(core_lengths)} to {max(core_lengths)} flops")
 
-    scan_flops = {name for name, component in design.components.items() if component.master.startswith("SDFH")}
+    # spare flops stay off the chains until a metal change, and even then
+    scan_flops = {name for name, component in design.components.items()
+                  if component.master.startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = sum(1 for name, component in design.components.items()
+                      if component.master.startswith("SDFH") and name.startswith("spare_"))
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     report.item(set(listed) == scan_flops and len(listed) == len(scan_flops),
-                f"chain membership: {len(listed)} flops listed, {len(scan_flops)} scan flops placed")
+                f"chain membership: {len(listed)} flops listed, {len(scan_flops)} scan flops placed, "
+                f"{spare_flops} spare flops left off")
 
     def reach(net, inverted=False):
         """Loads behind a net through repeaters, each with its inversion."""
