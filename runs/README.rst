@@ -201,3 +201,13 @@ over the core less the macros.
      - 0 judged
      - 41.9%, 42.2%
      - `Release 1.2 sign-off <release_1_2.rst>`_
+   * - metal revision 1, trial
+     - both revisions patched on spares of a trial 1.3 database, judged on
+       equivalence, frozen and slack
+     - +82.9 (base), +52.4 (flow-hash)
+     - 0
+     - +15.1, +14.2 (FF)
+     - n/a, no cell moved
+     - 0 router markers
+     - as the trial release
+     - `Metal revision on the trial database <metal_revision_trial.rst>`_
