@@ -10,6 +10,7 @@ FUNC_SDC := constraints/ppe_tile.func.sdc
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
+include tools/eco.mk
 
 .PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow readme-picture
 .DELETE_ON_ERROR:
@@ -224,7 +225,7 @@ revision-signoff:
 	test $$own -eq 0 && test $$status -eq 0
 
 # every configuration in turn, each judged whatever the ones before gave
-SIGNOFF_TARGETS := base-signoff hash-signoff
+SIGNOFF_TARGETS := base-signoff hash-signoff metal-signoff hash-metal-signoff
 .PHONY: revision-signoff base-signoff hash-signoff
 base-signoff: revision-signoff
 hash-signoff: hash-revision-signoff
@@ -244,7 +245,7 @@ BASE_LAYERS = eco/base_layers_$(REVISION).txt
 .PHONY: base-layers-digest base-layers-check
 base-layers-digest: eco
 	$(PYTHON_EXE) scripts/base_layers.py --def $(FINAL).def --write $(BASE_LAYERS) \
-	  --label "the $(REVISION) revision's release 1.3 database"
+	  --label "the $(if $(filter hash,$(REVISION)),flow-hash,base) revision's release 1.3 database"
 
 base-layers-check: eco
 	$(PYTHON_EXE) scripts/base_layers.py --def $(FINAL).def --check $(BASE_LAYERS)
@@ -300,6 +301,76 @@ $(HASH_METAL_BUILD)/src/inputs.sha: FORCE
 .PHONY: metal-src hash-metal-src
 metal-src: $(METAL_BUILD)/src/applied
 hash-metal-src: $(HASH_METAL_BUILD)/src/applied
+
+# the stage on the release database
+# FLOW_BUILD is the metal revision's own folder and METAL_BASE the release's;
+# gds, views and sign-off then take its final database as a release's
+#   make FLOW_BUILD=build/metal METAL_BASE=build/flow metal-eco
+
+METAL_BASE ?= build/flow
+METAL_RTL = $(patsubst rtl/%,$(FLOW_BUILD)/src/rtl/%,$(RTL_FILES))
+METAL_ECO := $(FLOW_BUILD)/eco
+METAL_REPORTS := $(FLOW_BUILD)/metal_eco
+ECO_PATCH_ARGS = --routed $(METAL_BASE)/final/ppe_tile.v --def $(METAL_BASE)/final/ppe_tile.def \
+  --lef $(ECO_LEF) --liberty $(ECO_LIBERTY)
+
+.PHONY: metal-synth metal-edits metal-route metal-eco metal-equivalence
+
+# full netlist of the changed RTL, by the release's own synthesis rule; it is
+# the reference of equivalence and sign-off
+metal-synth: $(FLOW_BUILD)/src/applied
+	$(MAKE) --no-print-directory RTL_FILES="$(METAL_RTL)" synth
+
+# changed logic, mapped onto the spare kinds and assigned to spares
+metal-edits: metal-synth
+	mkdir -p $(METAL_ECO)
+	$(PYTHON_EXE) scripts/eco_patch.py cone $(ECO_PATCH_ARGS) --synth $(SYNTH_NETLIST) --out $(METAL_ECO)
+	$(call run_eco_cone,$(METAL_ECO))
+	$(PYTHON_EXE) scripts/eco_patch.py place $(ECO_PATCH_ARGS) --mapped $(METAL_ECO)/cone_mapped.v --out $(METAL_ECO)
+
+# pins moved and touched nets routed again on the release's database, then
+# the new netlist against the changed RTL's and the nets whose wiring differs
+# from the release
+metal-route: metal-edits
+	$(call run_layout,flow/metal_eco.tcl,$(METAL_REPORTS)/metal_eco.log,ECO_BASE=$(abspath $(METAL_BASE)) ECO_EDITS=$(abspath $(METAL_ECO))/edits.txt)
+	$(PYTHON_EXE) scripts/eco_patch.py check --synth $(SYNTH_NETLIST) --routed $(FINAL).v \
+	  --registers $(METAL_ECO)/registers.json --liberty $(ECO_LIBERTY) > $(METAL_REPORTS)/check.log \
+	  || { tail -20 $(METAL_REPORTS)/check.log; exit 1; }
+	$(PYTHON_EXE) scripts/eco_patch.py routes --before $(METAL_BASE)/final/ppe_tile.def --after $(FINAL).def \
+	  --touched $(METAL_REPORTS)/touched_nets.txt --out $(METAL_REPORTS)/routes.rpt
+
+metal-eco: metal-route
+	rm -f $(FINAL).gds
+	$(MAKE) --no-print-directory -o $(FINAL).def gds
+
+metal-equivalence:
+	$(call run_metal_equivalence,$(FINAL).v,$(FLOW_BUILD)/synth/rtl.f,$(METAL_ECO)/registers.json)
+
+# rebuild of the release, checked against its digest, then the metal
+# revision's stage, views and sign-off
+# The release's own stages run at the release's thread count and the check
+# stops on any difference, so the change always starts from the released
+# base layers.
+METAL_CONFIG ?= signoff/ppe_tile_metal.toml
+.PHONY: metal-revision-signoff metal-signoff hash-metal-signoff
+metal-revision-signoff:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BASE) RTL_FILES="$(RELEASE_RTL)" REVISION=$(REVISION) eco
+	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BASE) RTL_FILES="$(RELEASE_RTL)" REVISION=$(REVISION) base-layers-check
+	$(MAKE) --no-print-directory METAL_BASE=$(METAL_BASE) metal-eco
+	mkdir -p $(FLOW_BUILD)/cts
+	cp $(METAL_BASE)/cts/scan_chains.txt $(FLOW_BUILD)/cts/
+	$(MAKE) --no-print-directory -o $(FINAL).def views $(FINAL).png
+	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION); own=$$?; \
+	signoff run $(METAL_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
+	test $$own -eq 0 && test $$status -eq 0
+
+metal-signoff:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) METAL_BASE=build/flow REVISION=base \
+	  RELEASE_RTL="$(BASE_RTL)" METAL_CONFIG=signoff/ppe_tile_metal.toml metal-revision-signoff
+
+hash-metal-signoff: hash-rtl
+	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash \
+	  RELEASE_RTL="$(HASH_RTL)" METAL_CONFIG=signoff/ppe_tile_hash_metal.toml metal-revision-signoff
 
 # pin order of the two revisions
 # the files are read and never built here, so a missing one fails the check
