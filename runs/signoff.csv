@@ -2,38 +2,38 @@ name,figure,value
 ppe_tile,bench_cycles_per_packet,26
 ppe_tile,bench_engines,1
 ppe_tile,bench_uneven_cycles_per_packet,29.84
-ppe_tile,bench_workload_end_ns,16704.5
-ppe_tile,bench_workload_start_ns,4963.31
-ppe_tile,cell_area_um2,7880.07
+ppe_tile,bench_workload_end_ns,16751.5
+ppe_tile,bench_workload_start_ns,5010.35
+ppe_tile,cell_area_um2,8008.84
 ppe_tile,core_area_um2,32702.1
 ppe_tile,die_area_um2,33510.2
 ppe_tile,engine_cycles_per_packet,26
-ppe_tile,excepted_endpoints,10
+ppe_tile,excepted_endpoints,12
 ppe_tile,exceptions,7
-ppe_tile,hold_slack_ns,0.010464
+ppe_tile,hold_slack_ns,0.0151
 ppe_tile,max_delays_ns,1.176
 ppe_tile,period_ns,1.176
-ppe_tile,power_mw,40.0687
-ppe_tile,setup_slack_ns,0.08699
-ppe_tile,synth_cells,40433
-ppe_tile,timed_endpoints,41837
-ppe_tile,wire_length_um,842786
+ppe_tile,power_mw,40.6487
+ppe_tile,setup_slack_ns,0.083028
+ppe_tile,synth_cells,40426
+ppe_tile,timed_endpoints,41838
+ppe_tile,wire_length_um,840430
 ppe_tile-hash,bench_cycles_per_packet,26
 ppe_tile-hash,bench_engines,1
 ppe_tile-hash,bench_uneven_cycles_per_packet,29.84
-ppe_tile-hash,bench_workload_end_ns,16704.5
-ppe_tile-hash,bench_workload_start_ns,4963.31
-ppe_tile-hash,cell_area_um2,7933.23
+ppe_tile-hash,bench_workload_end_ns,16751.5
+ppe_tile-hash,bench_workload_start_ns,5010.35
+ppe_tile-hash,cell_area_um2,8281.86
 ppe_tile-hash,core_area_um2,32702.1
 ppe_tile-hash,die_area_um2,33510.2
 ppe_tile-hash,engine_cycles_per_packet,26
 ppe_tile-hash,excepted_endpoints,10
 ppe_tile-hash,exceptions,7
-ppe_tile-hash,hold_slack_ns,0.005849
+ppe_tile-hash,hold_slack_ns,0.019837
 ppe_tile-hash,max_delays_ns,1.176
 ppe_tile-hash,period_ns,1.176
-ppe_tile-hash,power_mw,40.6381
-ppe_tile-hash,setup_slack_ns,0.085609
-ppe_tile-hash,synth_cells,41470
+ppe_tile-hash,power_mw,40.9707
+ppe_tile-hash,setup_slack_ns,0.052004
+ppe_tile-hash,synth_cells,41333
 ppe_tile-hash,timed_endpoints,41969
-ppe_tile-hash,wire_length_um,859909
+ppe_tile-hash,wire_length_um,845732
