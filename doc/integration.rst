@@ -75,6 +75,45 @@ The CRC uses the polynomial 0x04C11DB7, takes the bits most significant first,
 and has no reflection and no final inversion. The Merlon-PPE interface, section
 Flow-hash revision, gives the operation in full.
 
+Metal revisions
+~~~~~~~~~~~~~~~
+
+From release 1.3 each revision's layout carries spare cells and the
+``REVISION`` register (0x000C), which reads 0 in these base layers. Metal
+revision 1 (release 1.3-M1) of either revision is the same layout with the
+AXI4-Lite error responses made in the metal and via masks alone: the
+instances, their places, the fill, the pins and the outline are those of
+release 1.3, and ``REVISION`` reads 1. A chip that has taped out with the base
+layers of release 1.3 can take metal revision 1 without a new base mask set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base layers (``REVISION`` = 0)
+     - metal revision 1 (``REVISION`` = 1)
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - always OKAY
+     - SLVERR (``2'b10``) for an undefined offset, and for a write with any
+       strobe clear; OKAY otherwise
+   * - ``s_axil_wstrb``
+     - not connected inside the block
+     - sampled with the write data
+   * - a write that gets SLVERR
+     - not possible
+     - changes nothing; answered by the slave without a core access
+   * - views
+     - ``build/flow/views/``, ``build/hash/views/``
+     - ``build/metal/views/``, ``build/hash_metal/views/``, same file names
+
+The pins, their order and the outline are the same in all four layouts. The
+timing models of the metal revisions gain arcs from ``lite_clk`` to
+``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` and setup and hold checks on
+``s_axil_wstrb``, which the base layers' models lack because those ports are
+constant or unconnected there. The AXI4-Lite budgets of the Port budgets
+section apply to them unchanged. Software tells the layouts apart by
+``REVISION`` and ``FEATURES.HASH``.
+
 Layout figures
 ~~~~~~~~~~~~~~
 

@@ -1517,6 +1517,74 @@ estimate, and synthesis maps the 32 trees and the decoding into about 750
 cells. In the frozen outline the floorplan log reads 47.2% utilization against
 the requirement's about 50%. The cells are not padded to reach it.
 
+Metal revisions
+---------------
+
+A metal revision changes the function of a released layout in the metal and
+via masks alone. Its instances, their places and orientations, the fill, the
+pins and the outline stay those of the release, and the change is made by
+reconnecting spare cells (section Spare cells) and the ``REVISION`` ties. Metal
+revision 1 adds the AXI4-Lite error responses (Merlon-PPE interface, section
+Error responses) to release 1.3, in both revisions. The next metal change
+follows the same steps with its own patch and configuration.
+
+1. The change is written as a patch in ``eco/`` to the RTL and the bench,
+   including the line that raises ``METAL_REVISION`` in the bench package and
+   in ``ppe_metal_revision``. ``make metal-src`` applies it to copies of
+   ``rtl/`` and ``tb/`` in ``build/metal/src`` (for the flow-hash revision,
+   ``hash-metal-src``, after ``eco/hash.patch``, in ``build/hash_metal``).
+   The released RTL, scripts and settings are not touched.
+2. The release's database is rebuilt by its own stamped stages at eight
+   threads, and ``make base-layers-check`` compares its final DEF with the
+   digest committed in ``eco/base_layers_base.txt`` or
+   ``eco/base_layers_hash.txt``. Any difference stops the change, because
+   another "1.3" would pass the frozen check against itself.
+3. The patched RTL is synthesized by the release's synthesis script. The
+   netlist is the reference of equivalence and of the sign-off check
+   ``equiv``.
+4. ``scripts/eco_patch.py`` finds the changed logic. Every register and port
+   of both netlists is a free input, and so is each ``REVISION`` bit, so that
+   the register read is not seen as changed. Both netlists are simulated on
+   the same random words and every net gets a signature. The endpoints whose
+   function differs (new registers, registers with a new next state, output
+   ports) are the change. Their fan-in cones are cut at nets that the routed
+   netlist already has, proved over all their inputs where these are few,
+   and the cells above the cuts are the new logic.
+5. The new logic is mapped onto the spare kinds alone by a small synthesis
+   of that cone, checked against the change over all its inputs, and each
+   cell is given the free spare of its kind nearest the pins it joins. A new
+   register takes a spare flop on its clock's tree. A new port load or port
+   driver goes through a spare buffer by the pin. A path from a port whose
+   least delay at FF falls short of hold gets spare delay cells, from an
+   estimate with 35 ps of derate spread.
+6. ``flow/metal_eco.tcl`` reconnects pins on the released database and
+   nothing else: no cell is added, removed, moved or resized, and the fill
+   stays. The wires of every net that gained or lost a pin are destroyed,
+   every other signal net is held in place, and the touched nets are routed
+   incrementally. Clock nets, which carry a non-default rule, are left free
+   and any that moves is listed. The script stops if a cell changed.
+7. The record of the change (``build/metal/eco/spares.rst`` and the reports in
+   ``build/metal/metal_eco``) lists each spare used with its place and
+   connections, each patched net with its length and slack, every net whose
+   wiring differs from the release, and the clock skew before and after.
+8. The views are written from the new database, and the revision's own
+   sign-off configuration (``signoff/ppe_tile_metal.toml``,
+   ``signoff/ppe_tile_hash_metal.toml``) judges it with the same limits. Its
+   ``[frozen]`` table holds base layers, pins, pin order and outline to the
+   rebuilt release, and ``files.synth`` is the patched RTL's netlist.
+
+``make metal-signoff`` and ``make hash-metal-signoff`` run steps 1 to 8.
+They depend on the release databases, not on the release's sign-off verdict,
+and never run the routed repair round, which adds and removes cells.
+
+Metal revision 1 changes two registers of ``ppe_axil_slave`` (``req`` and
+``bvalid``) and adds two ``lite_clk`` registers (``write_whole``, the four
+strobes of the held data, and ``response_error``), both from spare flops by
+the slave. A write with an error is answered by the slave and never reaches
+``ppe_csr``, so no core register changes. Reads of undefined offsets still
+go to ``ppe_csr``, which returns 0 for them. The two new registers are not
+on the scan chains, since the spare flops are not.
+
 Hierarchy
 ---------
 

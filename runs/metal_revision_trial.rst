@@ -4,7 +4,8 @@ Metal revision 1 on the trial database
 Metal revision 1 (the error responses of the AXI4-Lite port and ``REVISION``
 reading 1, in ``eco/axil_errors.patch``) was laid onto a trial build of
 release 1.3 with its spare cells, for both revisions, through the targets of
-``metal.mk`` with ``METAL_BASE`` naming the trial build of each revision::
+``metal.mk`` (since folded into the Makefile) with ``METAL_BASE`` naming the
+trial build of each revision::
 
     make -f Makefile -f metal.mk THREADS=4 FLOW_BUILD=build/metal METAL_BASE=TRIAL metal-eco
     make -f Makefile -f metal.mk THREADS=4 FLOW_BUILD=build/metal metal-equivalence
