@@ -32,6 +32,10 @@ step engines make bench-engines
 step hash make hash-rtl
 step hash-function signoff run signoff/ppe_tile_hash.toml --only lock,design,bench --out build/signoff/ci-hash
 
+# metal revision 1, function on its patched RTL and bench
+step metal make metal-src hash-metal-src
+step metal-function signoff run signoff/ppe_tile_metal.toml --only design,bench --out build/signoff/ci-metal
+
 # flow through global placement, scan stitch and equivalence
 step flow make flow-ci
 
