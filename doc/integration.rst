@@ -118,8 +118,11 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 The figures below depend on the layout and change with each build. They are
-from the release 1.2 runs (Release 1.2 sign-off record), whose views the
-sections below read.
+from the release 1.3 runs (Release 1.3 sign-off record), whose views the
+sections below read, except the mean register arrivals, which are from the
+release 1.2 views and were not read again. Metal revision 1 moves the
+setup slack by -0.1 ps (base) and +2.1 ps (flow-hash) and leaves hold at FF,
+power and drop as in its release (Metal revision 1 sign-off record).
 
 .. list-table::
    :header-rows: 1
@@ -130,48 +133,48 @@ sections below read.
      - flow-hash, release run
    * - synthesized cells
      - about 48,000, at most 96,000
-     - 40,443
-     - 41,480
-   * - routed standard cells
+     - 40,426
+     - 41,333
+   * - routed standard cells, spares included
      -
-     - 55,698
-     - 56,023
+     - 57,201
+     - 60,655
    * - standard-cell utilization, routed
      - at most 46.0% (base), at most 52.0% (flow-hash)
-     - 41.9%
-     - 42.2%
-   * - mean register arrival of ``clk`` at SS, TT, FF
+     - 42.6%
+     - 44.1%
+   * - mean register arrival of ``clk`` at SS, TT, FF (release 1.2)
      -
      - 274.2, 204.9, 165.9 ps
      - 276.7, 208.2, 169.5 ps
-   * - mean register arrival of ``lite_clk`` at SS, TT, FF
+   * - mean register arrival of ``lite_clk`` at SS, TT, FF (release 1.2)
      -
      - 313.3, 220.7, 167.7 ps
      - 310.2, 218.4, 165.8 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
-     - 335.8 ps
-     - 350.9 ps
+     - 350.8 ps
+     - 322.0 ps
    * - latest register arrival of ``lite_clk`` at SS
      - 300 ps (the plan's)
-     - 328.6 ps
-     - 325.6 ps
+     - 316.6 ps
+     - 323.5 ps
    * - register skew of ``clk`` at SS
      - 40 ps (the plan's)
-     - 74.2 ps
-     - 70.6 ps
+     - 73.4 ps
+     - 67.5 ps
    * - setup slack at SS, hold slack at FF, every mode
      - no negative slack
-     - +87.0 ps, +10.5 ps
-     - +85.6 ps, +5.8 ps
+     - +83.0 ps, +15.1 ps
+     - +52.0 ps, +19.8 ps
    * - static IR drop, worst rail
      - 3%
-     - 0.75% (5.24 mV)
-     - 0.75% (5.23 mV)
+     - 0.94% (6.57 mV)
+     - 0.90% (6.29 mV)
    * - power on the bench workload (estimate)
      -
-     - 40.1 mW
-     - 40.6 mW
+     - 40.65 mW
+     - 40.97 mW
 
 Synthesized cells come from the synthesis log and the routed cells from
 ``scripts/utilization.py`` on the final DEF. The outline is the tile's slot in
@@ -748,38 +751,42 @@ length and inversions, and then every flop in shift order.
 Sign-off status
 ---------------
 
-Both revisions have passed the whole sign-off in the release 1.2 runs
-(Release 1.2 sign-off record), built from a clean checkout of commit 2f2f607.
-The base revision passed 27 checks and the flow-hash revision 28, the extra one
-being its ``frozen`` check, which found no change of outline, pin or pin order
-against the base revision. The project's own checks run ahead of the sign-off
-command. In both runs eight of the nine passed and the clock check failed, so
-``make signoff`` and ``make hash-signoff`` end with an error status even though
-the sign-off command passes.
+Both revisions of release 1.3 and both metal revisions of release 1.3-M1
+have passed the whole sign-off (Release 1.3 sign-off and Metal revision 1
+sign-off records). Release 1.3 was built from a clean checkout. The base
+revision passed 27 checks and the flow-hash revision 28, its ``frozen`` check
+holding outline, pins and pin order to the base revision. Each metal revision
+passed 28, its ``frozen`` check finding no change of base layers, pins, pin
+order or outline against its release 1.3 database, which matched the
+committed digest. The project's own checks run ahead of the sign-off command.
+In every run eight of the nine passed and the clock check failed, so every
+``make`` sign-off target ends with an error status even though the sign-off
+command passes.
 
 The release carries one miss, listed in ``signoff/pending`` and shown in the
 layout figures above: the register clock skew and latest register arrival at
 SS against the plan's 40 ps and 300 ps. The clock check also misses at TT and
-FF. In the base revision ``clk`` reads 54.8 ps of skew at TT and 45.5 ps at FF,
-and in the flow-hash revision 52.9 ps and 42.6 ps. Its insertion at TT meets
-the target in both (249.1 ps and 259.9 ps). The skew comes from the spread
+FF. In the base revision ``clk`` reads 51.8 ps of skew at TT and 40.9 ps at FF,
+and in the flow-hash revision 49.9 ps and 40.7 ps. The skew comes from the spread
 between clock-gate groups, and no tree structure tried met either clock target
 (Clock tree and hold study record, section Structural attempts). Placing each
 clock gate at the centre of its registers was tried and taken out again,
 because on extracted parasitics it read 135.0 ps of skew and 422.4 ps of
 insertion at SS.
 
-The routed utilization is no longer a miss. The standard cells take 7,998 um2
-of the 19,070 um2 of core less macros in the base revision and 8,052 um2 in the
-flow-hash revision. Release 1.0 routed at 51.1% and 51.8% (Release 1.0 sign-off
-record), and the egress descriptor store, whose 4,096 flops took 7.7 points,
-has since moved into the register file (Descriptor store record).
+The routed utilization is no longer a miss. The standard cells, spares
+included, take 8,127 um2 of the 19,070 um2 of core less macros in the base
+revision and 8,400 um2 in the flow-hash revision. Release 1.0 routed at 51.1%
+and 51.8% (Release 1.0 sign-off record), and the egress descriptor store,
+whose 4,096 flops took 7.7 points, has since moved into the register file
+(Descriptor store record).
 
 Some figures were not judged in full. The DRC deck ran on 72 of the 360 windows
 of the die, and markers in 15 rules that stock blocks break as well are not
 judged in either revision. Power and IR drop rest on the macros' stated power
 and their typical-only views, so they are estimates. In the flow-hash revision
 the RTL comparison is not a full proof, because 1,024 of its 30,233 compare
-points rest on 64 random runs of 20,000 cycles. Three mutants of the bench's
-draw survive in the base run (28 of 30 caught in the full draw, 19 of 20 in
-the control draw) and two in the flow-hash run (29 of 30 and 19 of 20).
+points rest on random runs of 20,000 cycles. Three mutants of the
+bench's draws survive in each release 1.3 run (28 of 30 caught in the full
+draw, 19 of 20 in the control draw). The two registers that metal revision 1
+builds from spare flops are on no scan chain.

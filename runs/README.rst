@@ -211,3 +211,34 @@ over the core less the macros.
      - 0 router markers
      - as the trial release
      - `Metal revision on the trial database <metal_revision_trial.rst>`_
+   * - release 1.3
+     - both revisions with spares, ``REVISION`` and the hold floor, from a
+       clean checkout, ``SIGNOFF PASS``
+     - +83.0 (base), +52.0 (flow-hash)
+     - 0
+     - +15.1, +19.8 (FF)
+     - 5 and 3 edges
+     - 0 judged
+     - 42.6%, 44.1%
+     - `Release 1.3 sign-off <release_1_3.rst>`_
+   * - release 1.3 without spares
+     - base revision of release 1.3 with the spare groups left out, judged
+       on slack, power and drop
+     - +87.0
+     - 0
+     - +15.4 (FF)
+     - not read
+     - not run
+     - 42.0%
+     - `Metal revision 1 sign-off <release_1_3_m1.rst>`_ (The cost of the
+       spares)
+   * - release 1.3-M1
+     - metal revision 1 of both revisions on the release 1.3 databases,
+       ``SIGNOFF PASS``
+     - +82.9 (base), +54.1 (flow-hash)
+     - 0
+     - +15.1, +19.8 (FF)
+     - n/a, no cell moved
+     - 0 judged
+     - 42.6%, 44.1%
+     - `Metal revision 1 sign-off <release_1_3_m1.rst>`_

@@ -37,3 +37,41 @@ ppe_tile-hash,setup_slack_ns,0.052004
 ppe_tile-hash,synth_cells,41333
 ppe_tile-hash,timed_endpoints,41969
 ppe_tile-hash,wire_length_um,845732
+ppe_tile-hash-metal,bench_cycles_per_packet,26
+ppe_tile-hash-metal,bench_engines,1
+ppe_tile-hash-metal,bench_uneven_cycles_per_packet,29.84
+ppe_tile-hash-metal,bench_workload_end_ns,16751.5
+ppe_tile-hash-metal,bench_workload_start_ns,5010.35
+ppe_tile-hash-metal,cell_area_um2,8281.86
+ppe_tile-hash-metal,core_area_um2,32702.1
+ppe_tile-hash-metal,die_area_um2,33510.2
+ppe_tile-hash-metal,engine_cycles_per_packet,26
+ppe_tile-hash-metal,excepted_endpoints,10
+ppe_tile-hash-metal,exceptions,7
+ppe_tile-hash-metal,hold_slack_ns,0.019837
+ppe_tile-hash-metal,max_delays_ns,1.176
+ppe_tile-hash-metal,period_ns,1.176
+ppe_tile-hash-metal,power_mw,40.9746
+ppe_tile-hash-metal,setup_slack_ns,0.054115
+ppe_tile-hash-metal,synth_cells,41397
+ppe_tile-hash-metal,timed_endpoints,41977
+ppe_tile-hash-metal,wire_length_um,847122
+ppe_tile-metal,bench_cycles_per_packet,26
+ppe_tile-metal,bench_engines,1
+ppe_tile-metal,bench_uneven_cycles_per_packet,29.84
+ppe_tile-metal,bench_workload_end_ns,16751.5
+ppe_tile-metal,bench_workload_start_ns,5010.35
+ppe_tile-metal,cell_area_um2,8008.84
+ppe_tile-metal,core_area_um2,32702.1
+ppe_tile-metal,die_area_um2,33510.2
+ppe_tile-metal,engine_cycles_per_packet,26
+ppe_tile-metal,excepted_endpoints,12
+ppe_tile-metal,exceptions,7
+ppe_tile-metal,hold_slack_ns,0.0151
+ppe_tile-metal,max_delays_ns,1.176
+ppe_tile-metal,period_ns,1.176
+ppe_tile-metal,power_mw,40.6516
+ppe_tile-metal,setup_slack_ns,0.082888
+ppe_tile-metal,synth_cells,40457
+ppe_tile-metal,timed_endpoints,41846
+ppe_tile-metal,wire_length_um,841729
