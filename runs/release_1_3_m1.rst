@@ -64,7 +64,9 @@ low tie to its high tie.
      - 76
 
 Each spare, its place and its connections are listed in
-``build/metal/eco/spares.rst``. The two flops are the ``lite_clk`` flops of
+``build/metal/eco/spares.rst`` and ``build/hash_metal/eco/spares.rst``,
+copied as `the base revision's spares <metal_1_spares_base.rst>`_ and `the
+flow-hash revision's spares <metal_1_spares_hash.rst>`_. The two flops are the ``lite_clk`` flops of
 the south-edge groups 3 and 4 at (37.1, 2.8) and (47.0, 3.1) um in the base
 revision, and of groups 4 and 5 at (47.0, 3.4) and (57.1, 3.1) um in the
 flow-hash revision, beside the slave.
