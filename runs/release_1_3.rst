@@ -20,8 +20,8 @@ Both sign-off runs end in ``SIGNOFF PASS``::
     SIGNOFF PASS ppe_tile-hash: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The lock check is not applicable in a checkout that has no locked limits
-beside it. A trial build of the base revision in the working tree at commit
-f73644c, with the same layout inputs but the spare flops named by index,
+beside it. A trial build of the base revision from the working tree just
+before commit f73644c, the same but for the spare flops' names (by index),
 gave the same setup, hold, power and drop and passed every check but
 ``record`` (12 excepted endpoints against 10 recorded, from the spare flops,
 which ``--record`` then recorded).
