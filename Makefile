@@ -4,6 +4,8 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
+# layout scripts and their settings; the two-engine derivative runs copies
+FLOW_DIR ?= flow
 PYTHON_EXE ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/ppe_tile.func.sdc
@@ -26,7 +28,7 @@ define stamp
 endef
 FORCE:
 
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FUNC_SDC) tools/tools.mk
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
@@ -41,75 +43,75 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, macros, pins and power grid
 $(FLOW_BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/grid.tcl,$(PLATFORM_DIR))
+	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/grid.tcl,$(PLATFORM_DIR))
 
 $(FLOW_BUILD)/floorplan/ppe_tile.def: $(FLOW_BUILD)/floorplan/inputs.sha
-	$(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+	$(call run_layout,$(FLOW_DIR)/floorplan.tcl,$(@D)/floorplan.log)
 
 floorplan: $(FLOW_BUILD)/floorplan/ppe_tile.def
 
 # scan swap
 $(FLOW_BUILD)/scan/inputs.sha: $(FLOW_BUILD)/floorplan/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/floorplan/ppe_tile.def $(FLOW_COMMON) flow/scan.tcl $(wildcard flow/scan_swap.tcl),)
+	$(call stamp,$(FLOW_BUILD)/floorplan/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(wildcard $(FLOW_DIR)/scan_swap.tcl),)
 
 $(FLOW_BUILD)/scan/ppe_tile.def: $(FLOW_BUILD)/scan/inputs.sha
-	$(call run_layout,flow/scan.tcl,$(@D)/scan.log)
+	$(call run_layout,$(FLOW_DIR)/scan.tcl,$(@D)/scan.log)
 
 scan: $(FLOW_BUILD)/scan/ppe_tile.def
 
 # global placement and scan stitch
 $(FLOW_BUILD)/global_place/inputs.sha: $(FLOW_BUILD)/scan/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/scan/ppe_tile.def $(FLOW_COMMON) flow/global_place.tcl $(wildcard flow/scan_stitch.tcl),)
+	$(call stamp,$(FLOW_BUILD)/scan/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $(wildcard $(FLOW_DIR)/scan_stitch.tcl),)
 
 $(FLOW_BUILD)/global_place/ppe_tile.def: $(FLOW_BUILD)/global_place/inputs.sha
-	$(call run_layout,flow/global_place.tcl,$(@D)/global_place.log)
+	$(call run_layout,$(FLOW_DIR)/global_place.tcl,$(@D)/global_place.log)
 
 global_place: $(FLOW_BUILD)/global_place/ppe_tile.def
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/global_place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/timing.tcl,)
 
 $(FLOW_BUILD)/place/ppe_tile.def: $(FLOW_BUILD)/place/inputs.sha
-	$(call run_layout,flow/detail_place.tcl,$(@D)/detail_place.log)
+	$(call run_layout,$(FLOW_DIR)/detail_place.tcl,$(@D)/detail_place.log)
 
 place: $(FLOW_BUILD)/place/ppe_tile.def
 
 # clock tree, memory clocks, lite_clk balance, scan chains by leaf net and
 # repair at both corners
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/corner_timing.tcl,)
 
 $(FLOW_BUILD)/cts/ppe_tile.def: $(FLOW_BUILD)/cts/inputs.sha
-	$(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+	$(call run_layout,$(FLOW_DIR)/cts.tcl,$(@D)/cts.log)
 
 cts: $(FLOW_BUILD)/cts/ppe_tile.def
 
 # global route, repair on its parasitics, antenna check
 $(FLOW_BUILD)/global_route/inputs.sha: $(FLOW_BUILD)/cts/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/cts/ppe_tile.def $(FLOW_COMMON) flow/global_route.tcl flow/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/cts/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/corner_timing.tcl,)
 
 $(FLOW_BUILD)/global_route/ppe_tile.def: $(FLOW_BUILD)/global_route/inputs.sha
-	$(call run_layout,flow/global_route.tcl,$(@D)/global_route.log)
+	$(call run_layout,$(FLOW_DIR)/global_route.tcl,$(@D)/global_route.log)
 
 global_route: $(FLOW_BUILD)/global_route/ppe_tile.def
 
 # detailed route
 $(FLOW_BUILD)/detail_route/inputs.sha: $(FLOW_BUILD)/global_route/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/global_route/ppe_tile.def $(FLOW_COMMON) flow/detail_route.tcl,)
+	$(call stamp,$(FLOW_BUILD)/global_route/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/detail_route.tcl,)
 
 $(FLOW_BUILD)/detail_route/ppe_tile.def: $(FLOW_BUILD)/detail_route/inputs.sha
-	$(call run_layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+	$(call run_layout,$(FLOW_DIR)/detail_route.tcl,$(@D)/detail_route.log)
 
 detail_route: $(FLOW_BUILD)/detail_route/ppe_tile.def
 
 # fillers, checks, final database, netlist and parasitics
 FINAL := $(FLOW_BUILD)/final/ppe_tile
 $(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/detail_route/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/detail_route/ppe_tile.def $(FLOW_COMMON) flow/finish.tcl flow/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/detail_route/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corner_timing.tcl,)
 
 $(FINAL).def: $(FLOW_BUILD)/final/inputs.sha
-	$(call run_layout,flow/finish.tcl,$(@D)/finish.log)
+	$(call run_layout,$(FLOW_DIR)/finish.tcl,$(@D)/finish.log)
 
 final: $(FINAL).def
 
@@ -131,8 +133,8 @@ $(VIEWS)/ppe_tile.views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/ppe_tile_%.lib: $(FINAL).def $(VIEWS)/ppe_tile.views.sdc flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log,VIEW_CORNER=$*)
+$(VIEWS)/ppe_tile_%.lib: $(FINAL).def $(VIEWS)/ppe_tile.views.sdc $(FLOW_DIR)/views.tcl
+	$(call run_layout,$(FLOW_DIR)/views.tcl,$(VIEWS)/views_$*.log,VIEW_CORNER=$*)
 
 # pin order for the chip
 $(VIEWS)/ppe_tile.pins.csv: $(FINAL).def scripts/pin_order.py
@@ -149,11 +151,11 @@ views: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppe_tile_$(corner)
 # The round runs once for each final stage, so that the released database is
 # rebuilt, never repaired a second time.
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/final/inputs.sha FORCE
-	$(call stamp,$(FLOW_BUILD)/final/inputs.sha $(FLOW_COMMON) flow/eco.tcl flow/finish.tcl flow/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/final/inputs.sha $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corner_timing.tcl,)
 
 $(FLOW_BUILD)/eco/done: $(FLOW_BUILD)/eco/inputs.sha $(FINAL).def
-	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/eco/eco.log)
-	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final/finish_eco.log,FINISH_FROM=eco)
+	$(call run_layout,$(FLOW_DIR)/eco.tcl,$(FLOW_BUILD)/eco/eco.log)
+	$(call run_layout,$(FLOW_DIR)/finish.tcl,$(FLOW_BUILD)/final/finish_eco.log,FINISH_FROM=eco)
 	rm -f $(FINAL).gds
 	$(MAKE) --no-print-directory gds
 	touch $@
@@ -161,16 +163,16 @@ $(FLOW_BUILD)/eco/done: $(FLOW_BUILD)/eco/inputs.sha $(FINAL).def
 eco: $(FLOW_BUILD)/eco/done
 
 # picture of the placed design
-$(FLOW_BUILD)/place/ppe_tile.png: $(FLOW_BUILD)/place/ppe_tile.def flow/picture.tcl
+$(FLOW_BUILD)/place/ppe_tile.png: $(FLOW_BUILD)/place/ppe_tile.def $(FLOW_DIR)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
-	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
-$(FINAL).png: $(FINAL).def flow/picture.tcl
+$(FINAL).png: $(FINAL).def $(FLOW_DIR)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
-	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
 picture: $(FLOW_BUILD)/place/ppe_tile.png $(if $(wildcard $(FINAL).def),$(FINAL).png)
@@ -372,6 +374,67 @@ hash-metal-signoff: hash-rtl
 	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash \
 	  RELEASE_RTL="$(HASH_RTL)" METAL_CONFIG=signoff/ppe_tile_hash_metal.toml metal-revision-signoff
 
+# two-engine derivative
+# Its sources are copies made here: the one-engine RTL and bench, then
+# eco/axil_errors.patch and eco/e2.patch (engine count 2, revision ties back
+# to 0), and eco/hash.patch on top for its flow-hash revision. Its layout runs
+# copies of the flow's scripts whose settings end with flow/e2/settings.tcl,
+# and the engine count that synthesis and equivalence force is read from the
+# copied RTL. Every one-engine stage input therefore stays as it is.
+E2_PATCH := eco/e2.patch
+E2_SETTINGS := flow/e2/settings.tcl
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) \
+  $(sort $(wildcard constraints/*.sdc))
+E2_BUILD := build/e2
+E2_HASH_BUILD := build/e2_hash
+
+$(E2_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(E2_SOURCES),)
+
+$(E2_HASH_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(E2_SOURCES) eco/hash.patch,)
+
+# $(call e2_copy,folder,extra patch)
+define e2_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/flow $(1)/constraints
+	mkdir -p $(1)/rtl $(1)/tb $(1)/flow $(1)/constraints
+	cp $(BASE_RTL) $(1)/rtl/
+	cp $(TB_FILES) $(1)/tb/
+	cp $(FLOW_SCRIPTS) $(1)/flow/
+	cp $(sort $(wildcard constraints/*.sdc)) $(1)/constraints/
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(METAL_PATCH)
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_PATCH)
+	$(if $(2),patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(2))
+	cat $(E2_SETTINGS) >> $(1)/flow/settings.tcl
+endef
+
+$(E2_BUILD)/src/applied: $(E2_BUILD)/src/inputs.sha
+	$(call e2_copy,$(@D),)
+	touch $@
+
+$(E2_HASH_BUILD)/src/applied: $(E2_HASH_BUILD)/src/inputs.sha
+	$(call e2_copy,$(@D),eco/hash.patch)
+	touch $@
+
+.PHONY: e2-src e2-hash-src e2-signoff e2-hash-signoff
+e2-src: $(E2_BUILD)/src/applied
+e2-hash-src: $(E2_HASH_BUILD)/src/applied
+
+# make e2-STAGE and e2-hash-STAGE run any target above for the derivative,
+# such as e2-global_place or e2-hash-signoff
+E2_ENGINES = $$(sed -n 's/^ *parameter int ENGINES = \([0-9]\).*/\1/p' $(1)/src/rtl/ppe_tile.sv)
+E2_RTL = $$(export LC_ALL=C; echo $(1)/src/rtl/*.sv)
+e2-hash-%: e2-hash-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(E2_HASH_BUILD) FLOW_DIR=$(E2_HASH_BUILD)/src/flow \
+	  ENGINES=$(call E2_ENGINES,$(E2_HASH_BUILD)) RTL_FILES="$(call E2_RTL,$(E2_HASH_BUILD))" \
+	  SIGNOFF_CONFIG=signoff/ppe_tile_e2_hash.toml SIGNOFF_PICTURE=picture REVISION=hash $*
+
+e2-%: e2-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(E2_BUILD) FLOW_DIR=$(E2_BUILD)/src/flow \
+	  ENGINES=$(call E2_ENGINES,$(E2_BUILD)) RTL_FILES="$(call E2_RTL,$(E2_BUILD))" \
+	  SIGNOFF_CONFIG=signoff/ppe_tile_e2.toml SIGNOFF_PICTURE=picture REVISION=base $*
+
 # pin order of the two revisions
 # the files are read and never built here, so a missing one fails the check
 PIN_ORDER_BASE ?= build/flow/views/ppe_tile.pins.csv
@@ -401,10 +464,10 @@ clean-flow:
 # the README's picture: the final layout without wires, drawn at three times
 # the README's width and shrunk, so that the cells blend into their density
 README_PICTURE_WIDTH := 900
-$(FINAL)_readme.png: $(FINAL).def flow/readme_picture.tcl flow/settings.tcl
+$(FINAL)_readme.png: $(FINAL).def $(FLOW_DIR)/readme_picture.tcl $(FLOW_DIR)/settings.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
-	  openroad -no_init -gui -exit flow/readme_picture.tcl > $(@D)/readme_picture.log 2>&1
+	  openroad -no_init -gui -exit $(FLOW_DIR)/readme_picture.tcl > $(@D)/readme_picture.log 2>&1
 	test -s $@
 
 readme-picture: $(FINAL)_readme.png
