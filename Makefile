@@ -218,19 +218,27 @@ SIGNOFF_CONFIG ?= signoff/ppe_tile.toml
 SIGNOFF_PICTURE ?= readme-picture
 SIGNOFF_JOBS ?= 8
 REVISION ?= base
+# a committed digest of a release's whole final DEF, where one is named,
+# shows that the release rebuilt exactly, routing included
+RELEASE_DEF ?=
+release_def_check = $(if $(RELEASE_DEF),$(PYTHON_EXE) scripts/base_layers.py --whole --def $(FINAL).def \
+  --check $(RELEASE_DEF); digest=$$?;,digest=0;)
 revision-signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
-	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION); own=$$?; \
+	$(release_def_check) \
+	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION) $(FLOW_DIR)/settings.tcl; own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
-	test $$own -eq 0 && test $$status -eq 0
+	test $$digest -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
 # every configuration in turn, each judged whatever the ones before gave
-SIGNOFF_TARGETS := base-signoff hash-signoff metal-signoff hash-metal-signoff
+SIGNOFF_TARGETS := base-signoff hash-signoff metal-signoff hash-metal-signoff e2-signoff e2-hash-signoff
 .PHONY: revision-signoff base-signoff hash-signoff
-base-signoff: revision-signoff
-hash-signoff: hash-revision-signoff
+base-signoff:
+	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_base.txt revision-signoff
+hash-signoff:
+	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_hash.txt hash-revision-signoff
 signoff:
 	@failed=; for target in $(SIGNOFF_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target; status=$$?; \
@@ -362,29 +370,39 @@ metal-revision-signoff:
 	mkdir -p $(FLOW_BUILD)/cts
 	cp $(METAL_BASE)/cts/scan_chains.txt $(FLOW_BUILD)/cts/
 	$(MAKE) --no-print-directory -o $(FINAL).def views $(FINAL).png
+	$(release_def_check) \
 	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION); own=$$?; \
 	signoff run $(METAL_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
-	test $$own -eq 0 && test $$status -eq 0
+	test $$digest -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
 metal-signoff:
-	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) METAL_BASE=build/flow REVISION=base \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) METAL_BASE=build/flow REVISION=base RELEASE_DEF=eco/final_def_metal.txt \
 	  RELEASE_RTL="$(BASE_RTL)" METAL_CONFIG=signoff/ppe_tile_metal.toml metal-revision-signoff
 
 hash-metal-signoff: hash-rtl
-	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash RELEASE_DEF=eco/final_def_hash_metal.txt \
 	  RELEASE_RTL="$(HASH_RTL)" METAL_CONFIG=signoff/ppe_tile_hash_metal.toml metal-revision-signoff
+
+# setup slack of each engine's X and F1 stages on a stage database
+SLACK_STAGE ?= place
+.PHONY: stage-slack
+stage-slack:
+	$(call run_layout,scripts/stage_slack.tcl,$(FLOW_BUILD)/$(SLACK_STAGE)/stage_slack.log,FLOW_SETTINGS=$(abspath $(FLOW_DIR))/settings.tcl SLACK_STAGE=$(SLACK_STAGE))
+	grep -E '^engine' $(FLOW_BUILD)/$(SLACK_STAGE)/stage_slack.log
 
 # two-engine derivative
 # Its sources are copies made here: the one-engine RTL and bench, then
 # eco/axil_errors.patch and eco/e2.patch (engine count 2, revision ties back
 # to 0), and eco/hash.patch on top for its flow-hash revision. Its layout runs
-# copies of the flow's scripts whose settings end with flow/e2/settings.tcl,
+# copies of the flow's scripts, changed by flow/e2/flow.patch, whose settings
+# end with flow/e2/settings.tcl,
 # and the engine count that synthesis and equivalence force is read from the
 # copied RTL. Every one-engine stage input therefore stays as it is.
 E2_PATCH := eco/e2.patch
 E2_SETTINGS := flow/e2/settings.tcl
+E2_FLOW_PATCH := flow/e2/flow.patch
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
-E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) \
+E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) $(E2_FLOW_PATCH) \
   $(sort $(wildcard constraints/*.sdc))
 E2_BUILD := build/e2
 E2_HASH_BUILD := build/e2_hash
@@ -406,6 +424,7 @@ define e2_copy
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(METAL_PATCH)
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_PATCH)
 	$(if $(2),patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(2))
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_FLOW_PATCH)
 	cat $(E2_SETTINGS) >> $(1)/flow/settings.tcl
 endef
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Digest of a layout's base layers, or a check of a layout against one."""
+"""Digest of a layout's base layers or of its whole DEF, or a check of a layout against one."""
 
 import argparse
 import hashlib
@@ -63,6 +63,48 @@ def add_component(groups, words):
     groups[group].append(f"{name} {master} {status} {x} {y} {orient}")
 
 
+def read_whole(path):
+    """Every statement of a DEF by section, routing included, in file order."""
+    groups = {}
+    order = []
+    section = "header"
+    try:
+        stream = open(path, "rb")
+    except OSError as error:
+        raise SystemExit(f"base layers: cannot read {path}: {error}")
+    with stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] in SECTIONS and len(words) >= 2 and words[-1] == b";":
+                section = words[0].decode()
+            if section not in groups:
+                groups[section] = []
+                order.append(section)
+            groups[section].append(line)
+            if words[:1] == [b"END"] and len(words) == 2 and words[1].decode() == section:
+                section = "header"
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        if name not in groups:
+            raise SystemExit(f"base layers: {path} has no {name} section")
+    return order, groups
+
+
+# sections that a write of the layout gives, in the order it writes them
+SECTIONS = {b"COMPONENTS", b"PINS", b"SPECIALNETS", b"NETS", b"BLOCKAGES", b"VIAS", b"NONDEFAULTRULES",
+            b"REGIONS", b"GROUPS", b"PROPERTYDEFINITIONS", b"TRACKS", b"GCELLGRID"}
+
+
+def whole_digest(order, groups):
+    lines = []
+    total = hashlib.sha256()
+    for name in order:
+        group = hashlib.sha256(b"".join(groups[name])).hexdigest()
+        total.update(f"{name} {group}\n".encode())
+        lines.append(f"{name.lower()} {len(groups[name])} {group}")
+    lines.append(f"whole_def {total.hexdigest()}")
+    return lines
+
+
 def digest(groups):
     lines = []
     total = hashlib.sha256()
@@ -80,16 +122,20 @@ def main():
     parser.add_argument("--write", help="digest file to write")
     parser.add_argument("--check", help="committed digest file to compare with")
     parser.add_argument("--label", default="", help="first line of a written digest")
+    parser.add_argument("--whole", action="store_true",
+                        help="digest every section of the DEF, routing included, rather than the base layers")
     args = parser.parse_args()
     if bool(args.write) == bool(args.check):
         raise SystemExit("base layers: give exactly one of --write and --check")
 
-    lines = digest(read_def(args.def_file))
+    lines = whole_digest(*read_whole(args.def_file)) if args.whole else digest(read_def(args.def_file))
+    kind = "whole DEF" if args.whole else "base layers"
     if args.write:
         with open(args.write, "w") as stream:
             stream.write("# written by scripts/base_layers.py from the final DEF")
             stream.write(f"{' of ' + args.label if args.label else ''}\n")
-            stream.write("# group, lines, sha256 of the sorted lines\n")
+            stream.write("# section, lines, sha256 of its lines in file order\n" if args.whole
+                         else "# group, lines, sha256 of the sorted lines\n")
             stream.write("\n".join(lines) + "\n")
         print("\n".join(lines))
         return 0
@@ -99,7 +145,7 @@ def main():
     except OSError as error:
         raise SystemExit(f"base layers: cannot read {args.check}: {error}")
     if len(committed) != len(lines):
-        print(f"FAIL base layers: {args.check} has {len(committed)} lines, {len(lines)} expected")
+        print(f"FAIL {kind}: {args.check} has {len(committed)} lines, {len(lines)} expected")
         return 1
     failed = 0
     for want, have in zip(committed, lines):
@@ -107,9 +153,9 @@ def main():
             print(f"differs: committed '{want}', built '{have}'")
             failed += 1
     if failed:
-        print(f"FAIL base layers: {args.def_file} differs from {args.check}")
+        print(f"FAIL {kind}: {args.def_file} differs from {args.check}")
         return 1
-    print(f"PASS base layers: {args.def_file} matches {args.check} ({lines[-1]})")
+    print(f"PASS {kind}: {args.def_file} matches {args.check} ({lines[-1]})")
     return 0
 
 

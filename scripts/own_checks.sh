@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 flow=${1:-build/flow}
 revision=${2:-base}
+settings=${3:-flow/settings.tcl}
 final=$flow/final/ppe_tile
 chains=$flow/cts/scan_chains.txt
 passed=0
@@ -25,10 +26,10 @@ check() {
 check scan_shift python3 scripts/scan_shift.py --netlist $final.v --chains $chains
 check reset_unknown python3 scripts/reset_xcheck.py --netlist $final.v
 check slvt_share python3 scripts/slvt_share.py $final.v
-check utilization python3 scripts/utilization.py --def $final.def --settings flow/settings.tcl --revision $revision
-check floorplan python3 scripts/floorplan_check.py --def $final.def --settings flow/settings.tcl --chains $chains
-check abstract python3 scripts/abstract_check.py --lef $flow/views/ppe_tile.lef --def $final.def --settings flow/settings.tcl
-check clock_targets env CLOCK_SPEF=$final.spef scripts/clock_report.sh $final.odb
+check utilization python3 scripts/utilization.py --def $final.def --settings $settings --revision $revision
+check floorplan python3 scripts/floorplan_check.py --def $final.def --settings $settings --chains $chains
+check abstract python3 scripts/abstract_check.py --lef $flow/views/ppe_tile.lef --def $final.def --settings $settings
+check clock_targets env CLOCK_SPEF=$final.spef scripts/clock_report.sh $final.odb constraints/ppe_tile.func.sdc $settings
 
 # bad cases
 # a bad case counts as passed only when its check rejects it with status 1,
@@ -49,7 +50,7 @@ rejects() {
 
 rejects pin_order_edited python3 scripts/pin_order_check.py tests/cases/pin_order/good.pins.csv tests/cases/pin_order/bad.pins.csv
 rejects utilization_over python3 scripts/utilization.py --def tests/cases/utilization_over/utilization_case.def \
-  --settings flow/settings.tcl --revision $revision
+  --settings $settings --revision $revision
 
 echo "own checks: $passed passed, $failed failed"
 test "$failed" -eq 0

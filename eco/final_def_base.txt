@@ -1,0 +1,13 @@
+# written by scripts/base_layers.py from the final DEF of the base revision's release 1.3 database
+# section, lines, sha256 of its lines in file order
+header 1632 e1eeb05ef4f5a9250ebcadca275e647e5f060b8da1424cb93f172e01b937dff2
+tracks 32 77e564fa20a01a893dd5fb4e6bf80f6df3665141907058a5ce71392a88dda43e
+gcellgrid 2 d1d06ccc58a92d1f8e52b186f387fa28a7ca92444452615b0b6874ef15d56732
+vias 18 c763ead73d0efd7bfd958cb4df09c87aa27b15c288e6ff9b59a908a7015420ce
+nondefaultrules 14 cadcf0cc245f8c557fbb2dc97a9494eee97a25e2a2d7c3ba54955cbd105e42ef
+components 381260 f6f2c53281a938a0eeaad3c5e07462554e88b9efec155ca7223c1e0220838ca7
+pins 4531 f0a39ad382449cb43df9d905edc27399c97c26745a577b7de19d7ae5862f85dd
+blockages 31 13b9ecf4f2378f7c145496e821a4382ada8629a450c753beae4371608e6d87a6
+specialnets 61532 568d115414eac9af55a74f60257744f5b71e61ee47e1d810afa5e62e3d54dbba
+nets 1569872 175dd7ced024cbc0fcb0b0ac8631dd758e517fa7296c76d854ff42c16999f476
+whole_def 87abe9a022d50817aef22f6a8cf33ff0901e42cca28bc082f329a63ca6da76a9

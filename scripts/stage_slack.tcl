@@ -1,0 +1,33 @@
+# setup slack of the X and F1 stages of every engine on a stage database
+source $::env(FLOW_SETTINGS)
+
+set stage $::env(SLACK_STAGE)
+read_stage $stage
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
+proc worst {label from to} {
+  set paths [find_timing_paths -path_delay max {*}$from -to $to -group_path_count 1]
+  if {![llength $paths]} { error "stage slack: no path for $label" }
+  set path [lindex $paths 0]
+  puts [format "%-12s slack %7.1f ps  arrival %7.1f ps  required %7.1f ps  %s -> %s" $label \
+    [get_property $path slack] [get_property $path arrival] [get_property $path required] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# X ends at the fetch address register, F1 starts there and ends at the
+# bank address pins through the shared arbiter
+set banks [get_cells -hierarchical u_ifetch.g_bank*.u_bank.u_macro]
+set bank_pins [get_pins -of_objects $banks -filter "direction == input"]
+set bank_pins [lsearch -all -inline -regexp [lmap pin $bank_pins { get_full_name $pin }] {/(addr_in|ce_in)}]
+if {![llength $bank_pins]} { error "stage slack: no bank address pins" }
+for {set engine 0} {[llength [get_cells -quiet g_engine\[$engine\].u_engine.u_branch.fetch_pc*]]} {incr engine} {
+  set fetch_pc [get_cells g_engine\[$engine\].u_engine.u_branch.fetch_pc*]
+  worst "engine $engine X" {} [get_pins -of_objects $fetch_pc -filter "direction == input"]
+  worst "engine $engine F1" [list -from $fetch_pc] [get_pins $bank_pins]
+}
+if {$engine == 0} { error "stage slack: no fetch address register" }
