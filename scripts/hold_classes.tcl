@@ -1,13 +1,35 @@
-# hold buffers of a layout by what they protect
+# hold cells of a layout by the endpoint they serve and the stage that added them
 # usage: HOLD_DESIGN=stage.odb FLOW_BUILD=build/flow $PNR scripts/hold_classes.tcl
+# The stage comes from the hold cell names in the place, cts, global_route and
+# detail_route DEFs of FLOW_BUILD, and a stage without its DEF is not read.
 source [file join [file dirname [info script]] .. flow settings.tcl]
+
+if {![info exists ::env(HOLD_DESIGN)]} {
+  puts "FAIL hold: HOLD_DESIGN is not set"
+  exit 2
+}
+set design_file $::env(HOLD_DESIGN)
+if {![file isfile $design_file] || [file extension $design_file] ne ".odb"} {
+  puts "FAIL hold: cannot run ($design_file is not a layout database)"
+  exit 2
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_db $::env(HOLD_DESIGN)
+if {[catch {read_db $design_file} message]} {
+  puts "FAIL hold: cannot read $design_file ($message)"
+  exit 2
+}
 set block [ord::get_db_block]
 
-proc is_hold_buffer {inst} {
+# kinds of cell
+proc is_hold_cell {inst} {
   expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(HB|BUF)} [[$inst getMaster] getName]]}
+}
+proc is_register {inst} {
+  regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
+}
+proc is_clock_gate {inst} {
+  regexp {^ICG} [[$inst getMaster] getName]
 }
 
 proc output_net {inst} {
@@ -16,63 +38,99 @@ proc output_net {inst} {
   }
   return NULL
 }
-
-proc input_net {inst} {
+proc input_nets {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { return [$iterm getNet] }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
   }
-  return NULL
+  return $nets
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
-# the first cell ahead of a chain of hold buffers
-proc chain_source {inst} {
-  set net [input_net $inst]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return none }
-    if {![is_hold_buffer $driver]} {
-      set master [[$driver getMaster] getName]
-      if {[string match port_buffer* [$driver getName]]} {
-        set port_net [input_net $driver]
-        if {$port_net ne "NULL" && [llength [$port_net getBTerms]]} {
-          return [list port [[lindex [$port_net getBTerms] 0] getName]]
-        }
-        return [list port unknown]
-      }
-      if {[regexp {^(SDF|DFF)} $master]} { return flop }
-      if {[[$driver getMaster] isBlock]} { return memory }
-      return logic
-    }
-    set net [input_net $driver]
-  }
-  return none
-}
-
-# the load pins at the end of a chain of hold buffers
-proc chain_ends {inst} {
-  set ends {}
-  set pending [list [output_net $inst]]
-  while {[llength $pending]} {
+# launch points in the fan-in of a net, through hold cells and logic
+# Ports count by name, so that the scan ports can be told apart.
+set scan_ports {scan_en scan_mode scan_in*}
+set cone_limit 2000
+proc sources {net} {
+  set found [dict create]
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] && [dict size $seen] < $::cone_limit} {
     set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getBTerms] {
+      set port [$term getName]
+      set kind port
+      foreach pattern $::scan_ports {
+        if {[string match $pattern $port]} { set kind scan_port }
+      }
+      dict set found $kind 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    if {[[$driver getMaster] isBlock]} {
+      dict set found macro 1
+    } elseif {[is_register $driver] || [is_clock_gate $driver]} {
+      dict set found register 1
+    } else {
+      lappend pending {*}[input_nets $driver]
+    }
+  }
+  return [dict keys $found]
+}
+
+# capture pins behind a hold cell, through hold cells and logic
+proc ends {inst} {
+  set found {}
+  set pending [list [output_net $inst]]
+  set seen [dict create]
+  while {[llength $pending] && [dict size $seen] < $::cone_limit} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getBTerms] {
+      lappend found [list output_port [$term getName] {}]
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {[is_hold_buffer $load]} {
-        lappend pending [output_net $load]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$load getMaster] isBlock]} {
+        lappend found [list macro $pin [$load getName]]
+      } elseif {[is_register $load] || [is_clock_gate $load]} {
+        lappend found [list [expr {[is_clock_gate $load] ? "gate" : "register"}] $pin [$load getName]]
       } else {
-        lappend ends [list [[$load getMaster] getName] [[$iterm getMTerm] getName] [[$load getMaster] isBlock] [$load getName]]
+        lappend pending [output_net $load]
       }
     }
   }
-  return $ends
+  return $found
 }
 
-# unit of a protected pin, by instance path
+# class of a hold cell, from its capture pins and launch points
+proc class_of {ends sources} {
+  set pins [lmap end $ends { lindex $end 1 }]
+  set kinds [lmap end $ends { lindex $end 0 }]
+  if {"macro" in $kinds} { return "macro input" }
+  if {"scan_port" in $sources || [llength [lsearch -all -inline -regexp $pins {^(SI|SE)$}]]} { return scan }
+  if {![llength $ends]} { return "no load" }
+  if {"register" in $kinds} {
+    if {"port" in $sources} { return "port input" }
+    return "register to register"
+  }
+  if {"gate" in $kinds} { return "clock gate enable" }
+  return "port output"
+}
+
+# unit of a capture pin, by instance path
 proc unit_of {name} {
   set parts [split [string map {\\ {}} $name] .]
   if {[llength $parts] < 2} { return top }
@@ -80,42 +138,76 @@ proc unit_of {name} {
   return [lindex $parts 0]
 }
 
-set classes [dict create]
-set interfaces [dict create]
+# hold cell names of the earlier stages
+set stages {place placement cts tree global_route "global route" detail_route "detailed route"}
+set stage_cells [dict create]
+foreach {folder label} $stages {
+  set def $build/$folder/$design.def
+  if {![file exists $def]} {
+    puts "hold cells: stage $label not read ($def does not exist)"
+    continue
+  }
+  set names [dict create]
+  set stream [open $def]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*-\s+(hold[0-9]+)\s} $line -> name]} { dict set names $name 1 }
+  }
+  close $stream
+  dict set stage_cells $label $names
+}
+proc stage_of {name} {
+  dict for {label names} $::stage_cells {
+    if {[dict exists $names $name]} { return $label }
+  }
+  if {[dict exists $::stage_cells "detailed route"]} { return "routed round" }
+  return "not known"
+}
+
+set classes {scan "port input" "macro input" "register to register" "clock gate enable" "port output" "no load"}
+set stage_labels [dict keys $stage_cells]
+lappend stage_labels "routed round" "not known"
+set counts [dict create]
 set units [dict create]
 set total 0
+set other_delay_cells [dict create]
 foreach inst [$block getInsts] {
-  if {![is_hold_buffer $inst]} continue
+  if {![is_hold_cell $inst]} {
+    if {[regexp {^HB} [[$inst getMaster] getName]]} {
+      dict incr other_delay_cells [expr {[string match spare_* [$inst getName]] ? "spare" : "other"}]
+    }
+    continue
+  }
   incr total
-  lassign [chain_source $inst] source port
-  set ends [chain_ends $inst]
-  set class logic
-  if {$source eq "port"} {
-    set class "port input"
-    regexp {^([a-z]+_[a-z]+)} $port -> interface
-    dict incr interfaces $interface
-  } elseif {[llength [lsearch -all -index 2 $ends 1]]} {
-    set class memory
-  } elseif {$source eq "flop" && [llength $ends] && [llength [lsearch -all -index 1 $ends SI]] == [llength $ends]} {
-    set class "scan shift"
-  } elseif {$source eq "flop"} {
-    set class "flop to flop"
-  }
-  dict incr classes $class
-  if {[llength $ends]} {
-    dict incr units [list $class [unit_of [lindex $ends 0 3]]]
-  } else {
-    dict incr units [list $class none]
-  }
+  set cell_ends [ends $inst]
+  set cell_sources [sources [lindex [input_nets $inst] 0]]
+  set class [class_of $cell_ends $cell_sources]
+  set stage [stage_of [$inst getName]]
+  dict incr counts [list $class $stage]
+  dict incr counts [list $class all]
+  dict incr counts [list all $stage]
+  set unit [expr {[llength $cell_ends] ? [unit_of [lindex $cell_ends 0 2]] : "none"}]
+  dict incr units [list $class $unit]
 }
-puts "hold buffers: $total in [file tail $::env(HOLD_DESIGN)]"
-foreach class {"scan shift" "port input" "flop to flop" logic memory} {
-  puts [format "hold buffers: %-12s %6d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
+if {!$total} {
+  puts "FAIL hold: no hold cell (hold<N>) in $design_file"
+  exit 1
 }
-dict for {interface count} $interfaces {
-  puts [format "hold buffers: port input on %-10s %6d" $interface $count]
+dict set counts [list all all] $total
+
+proc count {key} {
+  expr {[dict exists $::counts $key] ? [dict get $::counts $key] : 0}
+}
+puts "hold cells: $total in $design_file"
+puts [format "hold cells: %-22s %6s %s" class all [join [lmap stage $stage_labels { format %15s $stage }] ""]]
+foreach class [concat $classes all] {
+  if {$class ne "all" && ![count [list $class all]]} continue
+  set row [lmap stage $stage_labels { format %15d [count [list $class $stage]] }]
+  puts [format "hold cells: %-22s %6d %s" $class [count [list $class all]] [join $row ""]]
+}
+dict for {kind number} $other_delay_cells {
+  puts [format "hold cells: delay cells not from hold repair, %s %d" $kind $number]
 }
 foreach key [lsort [dict keys $units]] {
   lassign $key class unit
-  puts [format "hold buffers: %-12s in %-34s %6d" $class $unit [dict get $units $key]]
+  puts [format "hold cells: %-22s in %-34s %6d" $class $unit [dict get $units $key]]
 }
