@@ -401,8 +401,9 @@ stage-slack:
 E2_PATCH := eco/e2.patch
 E2_SETTINGS := flow/e2/settings.tcl
 E2_FLOW_PATCH := flow/e2/flow.patch
+E2_FLOW_SCRIPTS := $(sort $(wildcard flow/e2/*.tcl))
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
-E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) $(E2_FLOW_PATCH) \
+E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) $(E2_FLOW_PATCH) $(E2_FLOW_SCRIPTS) \
   $(sort $(wildcard constraints/*.sdc))
 E2_BUILD := build/e2
 E2_HASH_BUILD := build/e2_hash
@@ -420,6 +421,7 @@ define e2_copy
 	cp $(BASE_RTL) $(1)/rtl/
 	cp $(TB_FILES) $(1)/tb/
 	cp $(FLOW_SCRIPTS) $(1)/flow/
+	cp $(filter-out $(E2_SETTINGS),$(E2_FLOW_SCRIPTS)) $(1)/flow/
 	cp $(sort $(wildcard constraints/*.sdc)) $(1)/constraints/
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(METAL_PATCH)
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_PATCH)
