@@ -69,7 +69,8 @@ for {set round 0} {$round < 50 && [llength $free]} {incr round} {
 
 # fences
 # engine 0 from the ingress strip to the bank column, engine 1 from the
-# column to the output strip, less a channel round the descriptor store
+# column to the output strip, less the descriptor store and the channel west
+# of it, which its pins face
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
@@ -91,7 +92,7 @@ foreach inst [$block getInsts] {
 set fences [dict create \
   0 [list [list [expr {$x0 + $strip}] $y0 $column_west $y1]] \
   1 [list [list $column_east [expr {[$store yMax] + $gap}] [expr {$x1 - $strip}] $y1] \
-          [list [expr {[$store xMax] + $gap}] $y0 [expr {$x1 - $strip}] [expr {[$store yMax] + $gap}]]]]
+          [list [$store xMax] $y0 [expr {$x1 - $strip}] [expr {[$store yMax] + $gap}]]]]
 set engine_fences {}
 dict for {engine boxes} $fences {
   set region [odb::dbRegion_create $block engine_$engine]

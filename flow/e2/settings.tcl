@@ -17,3 +17,15 @@ set core_sites 5336
 # pins
 set engine_channel_west {u_ifetch.g_bank\[1\].u_bank.u_macro}
 set engine_channel_east {u_ifetch.g_bank\[2\].u_bank.u_macro}
+
+# timing repair after the tree and on routes
+# routing took 3.4 and 6.6 ps of FF hold from the one-engine releases, and
+# the routed round, which pads every endpoint it reaches, ran only where that
+# took hold under the floor; a margin 10 ps above the floor covers it
+set hold_margin 25
+
+# routing
+# the bank column and both engine stacks put twice the memory pin edges of
+# the one-engine tile into the core, and the first route left 28 gcell edges
+# one track over on M2 and M4 along them
+set global_route_adjustment {M2 0.15 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
