@@ -1585,6 +1585,421 @@ the slave. A write with an error is answered by the slave and never reaches
 go to ``ppe_csr``, which returns 0 for them. The two new registers are not
 on the scan chains, since the spare flops are not.
 
+Two-engine derivative
+---------------------
+
+The two-engine tile is ``ppe_tile`` built at ``ENGINES`` = 2, for a chip that
+needs the full line rate from 48 tiles. It is a new mask set in an outline of
+its own, with the clocks, resets, modes, ports and pin edges of the one-engine
+tile. The one-engine tile and its metal revision stay released as they are.
+
+The one-engine tile finishes a packet every 26.0 cycles in the bench's
+workload run, 32.7 million packets a second at 850 MHz, so 48 tiles carry
+1.57 billion. At minimum-size packets (64 bytes and 20 bytes of preamble and
+gap, 672 bits on the line) the chip's 800 Gb/s full duplex is 1.19 billion
+packets a second each way and 2.38 billion in all. Each tile must then take
+49.6 million a second, one packet every 17.1 cycles. The requirements' one
+packet per 16 cycles gives 53.1 million a tile and 2.55 billion for 48 tiles,
+which covers the line rate and needs the second engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module
+     - ``ppe_tile``, with ``ENGINES`` = 2 as the default of the derivative's
+       RTL
+   * - revisions
+     - base and flow-hash
+   * - sign-off configurations
+     - ``signoff/ppe_tile_e2.toml``, named ``ppe_tile_e2``, and
+       ``signoff/ppe_tile_e2_hash.toml``, named ``ppe_tile_e2-hash``
+   * - limits
+     - ``signoff/ppe_tile_e2.limits.toml`` and
+       ``signoff/ppe_tile.common.toml``, included by both. The one-engine
+       response allowances (``signoff/ppe_tile.responses.toml``) are left
+       out, because the derivative answers SLVERR
+   * - sources
+     - ``build/e2/src`` and ``build/e2_hash/src``
+   * - build folders and targets
+     - ``build/e2`` and ``build/e2_hash``, ``make e2-STAGE`` and ``make
+       e2-hash-STAGE`` for any target of the flow
+   * - release
+     - E2-1.0
+
+Sources
+~~~~~~~
+
+The derivative's RTL, bench and layout scripts are copies that make builds in
+``build/e2/src``. The one-engine ``rtl/`` and ``tb/`` are copied, and then
+three patches are applied in order:
+
+* ``eco/axil_errors.patch``, the AXI4-Lite error responses of metal revision
+  1, which a new mask set takes into its base layers.
+* ``eco/e2.patch``, which sets the ``ENGINES`` default to 2, sets
+  ``METAL_REVISION`` back to 0 in ``ppe_metal_revision`` and in the bench
+  package, and adds the two register slices of the long crossings
+  (@@SLICE_NAMES@@).
+* ``eco/hash.patch``, for the flow-hash revision only, in
+  ``build/e2_hash/src``. It applies without fuzz.
+
+``REVISION`` therefore reads 0 and ``STATUS.ENGINES`` reads 2, and the tile
+answers the error responses in its base layers (Merlon-PPE interface, section
+Error responses). ``FEATURES`` is unchanged, with bit 0 ``HASH`` alone, so the
+flow-hash patch applies as it is. The engine count that synthesis and
+equivalence force is read from the copied ``ppe_tile.sv``, never from
+``rtl/``. The layout scripts are copies of ``flow/*.tcl``, changed by
+``flow/e2/flow.patch``, with ``flow/e2/engine_regions.tcl`` beside them and
+``flow/e2/settings.tcl`` appended to the copied settings. Every setting that
+the derivative does not name is the one-engine tile's.
+
+The first synthesis (``make e2-synth``, slow corner) gives 74,674 cells, of
+which 16,560 are registers, and 29,128.7 um2 with the macros. Release 1.3 of
+the one-engine tile has 40,426 cells (Release 1.3 sign-off record) and 9,191
+registers. The cell count is within the specification's limit, which fails
+above 1.5 times the setting of 96,000 cells.
+
+Memories at two engines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile carries twelve SRAMs and the descriptor store, thirteen macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - count
+   * - instruction banks
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 4
+   * - contexts, header windows and lookup results
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 3 per engine, 6
+   * - egress banks
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 2
+   * - descriptor store
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 1
+   * - macros
+     -
+     -
+     - 13, 18,300.8 um2
+
+Each memory keeps the word layout and the clock gate of the one-engine tile,
+and its clock pin leads the mean register as there (sections Memories, Memory
+clocks and Clocking).
+
+Outline
+~~~~~~~
+
+The outline is sized from the first synthesis by the one-engine rule (section
+Area and outline), with the growth from the scan netlist to the routed cells
+that release 1.3 measured, about 1.21 times, in place of 5%. A base revision
+at 46% or less and a flow-hash revision at 52% or less must both route in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - flops
+     - 16,560
+   * - standard cells, synthesized
+     - 11,256.3 um2
+   * - standard cells after the scan swap
+     - 12,463.5 um2
+   * - macros
+     - 18,300.8 um2
+   * - placed cells, 12,463.5 x 1.21
+     - 15,080.8 um2
+   * - core target, 18,300.8 + 15,080.8 / 0.46
+     - 51,085.1 um2
+   * - the rule's outline, 660 rows
+     - core 286.416 x 178.200 um
+   * - frozen outline, 664 rows of 5,336 sites
+     - core 288.144 x 179.280 um, die 290.304 x 181.440 um (1.60:1)
+   * - planned utilization
+     - 45.2%
+
+The cell and macro areas, the outline and the utilization are those of the
+floorplan log (``build/e2/floorplan/floorplan.log``). The row count is raised
+from 660 to 664, a multiple of eight. Eight rows of 0.27 um are 2.16 um, a
+whole number of 0.048 um M4 pitches, so the north and south core edges and
+the bank column, which stands a multiple of eight rows above the south edge,
+lie on one M4 track offset with the engine memories. The floorplan script
+refuses macros whose pins lie on two M4 offsets. The die area of 52,672.8 um2
+goes into the derivative's locked limits once both revisions have routed in
+this outline. Until then the limits carry no die area goal.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros take the two-engine arrangement that the one-engine outline ruled
+out (section Area and outline). The instruction banks stand in a column in the
+centre, with the egress banks under them, and each engine's three memories
+are stacked against its own side of the die. Positions are die coordinates in um. The core spans x
+1.08 to 289.224 and y 1.08 to 180.36.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+     - orientation, pin edge
+   * - engine 0 lookup results, header windows, contexts, top down
+     - 16.08 to 49.33
+     - 133.56 to 180.36, 86.664 to 133.464, 39.768 to 86.568
+     - MY, east
+   * - instruction banks 0 to 3
+     - 104.22 to 186.10
+     - 71.736 to 155.736
+     - R0, MY, R0, MY
+   * - egress banks 0 and 1
+     - 104.22 to 170.72
+     - 24.84 to 71.64
+     - R0 west, MY east
+   * - descriptor store
+     - 201.10 to 209.46
+     - 24.84 to 52.84
+     - R0, west
+   * - engine 1 lookup results, header windows, contexts, top down
+     - 240.97 to 274.22
+     - as engine 0
+     - R0, west
+
+Bank 0 faces engine 0 and bank 3 faces engine 1, and banks 1 and 2 face the
+15 um channel between the two pairs. During global placement that channel is
+held to 30% cell density over the core's height, as the engine channel of the
+one-engine tile is. The column stands 23.76 um (88 rows) above the south core
+edge and leaves 24.6 um below the north edge. The south strip is left to the
+AXI4-Lite slave, the control registers and the clock, reset and scan pins,
+and the north strip to the lookup interface under the lookup pins. Engine 0's
+stack stands 15 um from the west edge, which leaves the ingress strip along
+the header-in pins, and engine 1's stack leaves a 15 um output strip along the
+header-out pins. Both stacks are flush with the north edge.
+
+The descriptor store cannot stand on the east bank as in the one-engine tile,
+because the column leaves no room for it under the north edge. It stands one
+15 um channel east of the column, level with the egress banks, with its pins
+facing west toward them.
+
+The pins, the M7 reserve, the power grid, the macro halo and the macro rules
+are those of the one-engine tile. The pins keep their names, edges and order
+and are spread over each edge's span by the same rule. The west and east
+spans are the core height, the north span is the width of the bank column,
+and the south span is the middle half of the die (x 72.576 to 217.728 um),
+under the column.
+
+Engine fences
+~~~~~~~~~~~~~
+
+In the first placement without fences, the placer spread each engine over the
+whole die. Engine 0's datapath registers lay from x 3 to 285 um. The first
+global route overflowed 7,527 gcell edges, most of them horizontal, in the
+bank column's x range south of y 90 um, at the egress banks' pin edges and in
+the strip under the column, and read -793.9 ps of ``clk`` setup slack on the
+global routes. The run was stopped there.
+
+``flow/e2/engine_regions.tcl`` now fences each engine into its half for global
+placement. It labels every cell by engine: first by register name
+(``g_engine[N]``) and by the engine's own copy of the control tables
+(``u_csr.g_copy[N]``), and then each unnamed cell by the label that most of its
+neighbours carry, over nets of 64 pins or fewer. Engine 0 is fenced from the
+ingress strip to the bank column and engine 1 from the column to the output
+strip, less a channel round the descriptor store. The shared units stay
+outside both fences, in the edge strips, the column and the corner by the
+descriptor store. The fences are removed after global placement, so that
+legalization and detailed placement are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the derivative's global placement
+     - count
+   * - engine 0
+     - 32,270
+   * - engine 1
+     - 32,607
+   * - shared units
+     - 9,770
+   * - without a label
+     - 14
+
+Placed with the fences, the worst ``clk`` setup slack at SS is +79.2 ps, with
+scan flops, clock gates, the functional constraints' derates (0.95 and 1.05
+on cells and nets, 0.90 and 1.10 on the macros) and 35 ps of setup
+uncertainty, on placement parasitics and ideal clocks (``build/e2/place``).
+It is engine 1's X stage. ``make e2-stage-slack`` reads each engine's X and F1 stages on the
+placed database (``build/e2/place/stage_slack.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - without fences (ps)
+     - with fences (ps)
+     - arrival and required, with fences (ps)
+   * - engine 0 X, flags to the fetch address register
+     - +95.0
+     - +99.6
+     - 998.5, 1,098.1
+   * - engine 1 X
+     - +99.7
+     - +79.2
+     - 1,026.1, 1,105.3
+   * - engine 0 F1, fetch address register to the bank pins
+     - +544.6
+     - +473.0
+     - 618.0, 1,091.0
+   * - engine 1 F1
+     - +520.2
+     - +365.9
+     - 725.1, 1,091.0
+
+X and F1 close separately, each in one cycle, from both sides of the column.
+The target is registered at the end of X, and F1 starts from that register in
+the next cycle. F1 here ends at the banks' address and enable pins. The
+memory clock gates' enables, which were the tighter end of F1 in the
+one-engine tile (section Critical loop), are not among these endpoints.
+
+Crossings and register slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the egress banks in the column, engine 0's finished headers travel a
+short way to egress bank 0, whose pins face it, and engine 1's reach egress
+bank 1 the same way. The two long 256-bit crossings are the ingress in the
+west strip to engine 1's header windows, and the egress banks to the output
+stage in the east strip by the header-out pins. Each goes through a register
+slice placed at mid-span (@@SLICE_NAMES@@). A slice adds one cycle of latency
+and takes a beat every cycle, so the tile's throughput is unchanged.
+
+Clock tree
+~~~~~~~~~~
+
+The derivative keeps the one-engine tile's clock settings (section
+Clocking): LVT buffers, a skew limit of 60 ps, sink clusters of 48, clock
+wires on M5, memory clock gates tapped about 50 ps ahead of the mean
+register, and ``lite_clk`` balanced at its root. About 16,500 flops give
+about 345 clusters against about 190 in the one-engine tile. The builder's top
+is binary from the clock pin to the register centre, so 1.8 times the
+clusters add one level, about 30 ps at SS (Clock tree and hold study record).
+The one-engine tile's tree has six buffer levels, the clock gate and two
+levels below it, and release 1.3 reads 350.8 ps (base) and 322.0 ps
+(flow-hash) of latest register arrival at SS on extracted parasitics. The
+derivative's latest arrival is therefore expected near 350 to 380 ps at SS,
+an estimate from the tree's depth alone. The 300 ps target already stands open
+in the one-engine tile, and the derivative keeps the skew and insertion
+targets unchanged.
+
+A trunk is used only where a trial on the derivative favours it. The
+hand-placed trunk through the bank column added about 50 ps of insertion in
+the one-engine trial, because the builder builds its own tree below the tap.
+No trunk trial has been run on the derivative, so its tree is built as the
+one-engine tile's, with the builder's top levels serving as the trunk.
+
+Throughput at two engines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked goals hold the bench's engine count to exactly 2 and its cycles per
+packet to 16.0 or less, so each engine has 32 cycles a packet. The engine's
+own costs are those of the one-engine budget. The second engine adds a cost
+only where the two engines meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per packet and engine
+     - cycles
+   * - bundles issued
+     - 20
+   * - three switches (two parks and ``DONE``), 2 each
+     - 6
+   * - stalls in D on register words still loading after a short segment
+     - 2
+   * - taken branches and adjacent dependent bundles on the forwarding path
+     - 0
+   * - bank conflicts between the engines
+     - 1
+   * - the shared lookup request port, the ingress and the egress
+     - 0
+   * - total, against 32
+     - 29
+
+The engines meet at four places:
+
+* The instruction banks. When both engines fetch from one bank in a cycle,
+  the bank arbiter serves them in round-robin order and the other engine
+  waits a cycle. Two engines running straight-line code then fall one bank
+  apart and stay so until the next discontinuity (a switch or a taken
+  branch), which is why the budget carries one conflict a packet. Each bank
+  is busy at most half the cycles.
+* The lookup request port. Each engine parks its requests in a queue of four,
+  and the port takes one request a cycle from the queues in round-robin
+  order. At two requests a packet the port is busy one cycle in eight, so an
+  engine stalls only when its queue is full.
+* The ingress. It holds one header and offers it to one engine, dealing
+  headers round robin over the engines with room, and it takes the next
+  header only after both beats of the held one have left. At one header in
+  16 cycles the header-in port is busy two cycles in sixteen.
+* The egress. Each egress bank takes one finished beat a cycle, and when both
+  engines offer a beat for one bank the other engine waits a cycle. The
+  release runs in arrival order, whatever the engine.
+
+Sixteen threads an engine cover the lookups as before. At 32 cycles a packet
+an engine holds a packet for about 2 x 120 + 32 = 272 cycles, so about 8.5
+threads are busy at once.
+
+The bench's workload run (``+test=workload``) on the derivative's sources
+before the register slices measured 14.08 cycles a packet for the tile, 28.16
+for each engine. Against 26.00 at one engine, the places where the engines
+meet therefore cost each engine about 2.2 cycles a packet, more than the
+budget's one cycle and within the goal. The release run measures
+@@E2_CPP@@.
+
+One-engine releases
+~~~~~~~~~~~~~~~~~~~
+
+The one-engine releases must stay buildable. Of the two ways open,
+the derivative takes the one in which its settings and RTL changes live in
+files of its own (``eco/e2.patch`` and ``flow/e2/``), applied by make to
+copies, and every one-engine stage input stays unchanged. The one-engine
+targets keep building from the tree, not from their release commit.
+
+A digest of the base layers cannot show a one-engine layout unchanged when
+only its routing moved. ``scripts/base_layers.py --whole`` therefore digests
+the whole final DEF of each one-engine release, routing included, into
+``eco/final_def_base.txt`` and ``eco/final_def_hash.txt`` (release 1.3) and
+``eco/final_def_metal.txt`` and ``eco/final_def_hash_metal.txt`` (release
+1.3-M1). ``make base-signoff``, ``hash-signoff``, ``metal-signoff`` and
+``hash-metal-signoff`` each check their rebuilt final DEF against it and fail
+on any difference. ``make signoff`` runs these four and ``e2-signoff`` and
+``e2-hash-signoff``, each whatever the others gave.
+
+Hold
+~~~~
+
+The derivative keeps the one-engine hold floor of 15 ps at FF, which leaves
+room for a later metal-only change. The floor may rise and never falls. Hold
+is repaired at the clock tree and at global route to a margin of
+@@E2_HOLD_MARGIN@@.
+
+The margin is set against the cost seen in release 1.3 (Hold cells by class
+and stage record). Raising it from 10 to 20 ps there took setup slack from the
+``lkup_req_ready`` input path, whose hold padding grows with the margin. The
+routed repair round fires whenever routing takes more hold than the gap
+between that margin and the floor. In the flow-hash revision of release 1.3 it
+fired on one endpoint 1.6 ps under the floor and added 2,305 cells, so the
+revision carried 6,109 hold cells against 3,077 in release 1.2.
+
 Hierarchy
 ---------
 
