@@ -11,7 +11,10 @@ registers, fully enough to verify the tile from it. The plan of the
 implementation is in the Merlon-PPE plan.
 
 The top module is ``ppe_tile``. Its one parameter is ``ENGINES``, the number of
-engines (1 to 3). The value used is given in the plan, section Engine count.
+engines (1 to 3). The one-engine tile is built at 1 (plan, section Engine
+count) and the two-engine tile at 2 (plan, section Two-engine derivative), and
+software reads the value in ``STATUS.ENGINES``. Both tiles have the same ports.
+Where the second engine changes what is seen at them, this document says so.
 
 Clocks and resets
 -----------------
@@ -160,9 +163,17 @@ Lookup ports
      - the tag of the request answered
 
 A request, once valid, stays valid with the same data until it is taken, except
-when a core reset begins. The tag names the engine in bits 7:6, the thread in
-bits 5:2 and the result slot in bits 1:0 (slot 0 or 1). The key is made by the
+when a core reset begins. The tag names the engine in bits 7:6 (engine 0,
+and engine 1 in the two-engine tile), the thread in bits 5:2 and the result
+slot in bits 1:0 (slot 0 or 1, so bit 1 is 0). The key is made by the
 program, as described under the branch slot.
+
+Each engine holds up to four requests in a queue of its own, and the port
+sends at most one request a cycle. Requests of one engine leave in the order
+in which its threads issued them. In the two-engine tile the port serves the
+two queues in round-robin order, the engine after the one served last first,
+so while both queues hold requests they leave alternately. The order between
+the two engines' requests is otherwise free.
 
 Every response is taken in the cycle in which it is valid. A response whose tag
 names an engine, thread and slot with a request outstanding is delivered to that
@@ -179,9 +190,11 @@ AXI4-Lite port
 
 The slave runs on ``lite_clk``. Addresses are byte addresses of 16 bits, data is
 32 bits, and there is no PROT. Every access is a whole 32-bit word and the two
-low address bits are ignored. In the base layers (``REVISION`` reads 0)
-``wstrb`` is ignored and the response is always OKAY. Metal revision 1 answers
-some accesses with SLVERR, as given under Error responses.
+low address bits are ignored. In the base layers of the one-engine tile
+(``STATUS.ENGINES`` reads 1 and ``REVISION`` reads 0) ``wstrb`` is ignored and
+the response is always OKAY. Metal revision 1 of the one-engine tile and every
+revision of the two-engine tile answer some accesses with SLVERR, as given
+under Error responses.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +250,34 @@ engines fetch from the same bank.
 Error responses
 ~~~~~~~~~~~~~~~
 
-Metal revision 1 (``REVISION`` reads 1) checks each access against the
-register map below, which is the same in both revisions, including
-``FEATURES`` and ``HASH_SEED``. A defined offset is one that the map names.
+The error responses belong to the layer set, not to ``REVISION`` alone. A
+new mask set takes them into its base layers, so the two-engine tile answers
+them with ``REVISION`` reading 0. Software tells the layouts apart by
+``STATUS.ENGINES`` and ``REVISION``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ``STATUS.ENGINES``
+     - ``REVISION``
+     - error responses
+   * - one-engine tile, base layers of release 1.3
+     - 1
+     - 0
+     - no, always OKAY
+   * - one-engine tile, metal revision 1 (release 1.3-M1)
+     - 1
+     - 1
+     - yes
+   * - two-engine tile, release E2-1.0
+     - 2
+     - 0
+     - yes
+
+A tile with the error responses checks each access against the register map
+below, which is the same in both revisions, including ``FEATURES`` and
+``HASH_SEED``. A defined offset is one that the map names.
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +287,14 @@ register map below, which is the same in both revisions, including
      - effect
    * - read of a defined offset
      - OKAY
-     - as in the base layers
+     - as without the error responses
    * - read of an undefined offset
      - SLVERR
      - returns 0, with the timing of any other read
    * - write of a defined offset, all four strobes set
      - OKAY
-     - as in the base layers, also to a read-only register, which keeps its
-       value
+     - as without the error responses, also to a read-only register, which
+       keeps its value
    * - write with any strobe clear, at any offset
      - SLVERR
      - changes nothing
@@ -268,10 +306,10 @@ SLVERR is ``2'b10``, so bit 0 of both responses stays 0. The strobes are
 sampled with the write data. A write that gets SLVERR is not passed to the
 core domain. When nothing else is in progress, its ``s_axil_bvalid`` rises at
 the ``lite_clk`` edge after the one at which the later of its address and data
-is taken, and the slave takes its next access as after any other write. An access that
-gets OKAY keeps the handshake and cycle counts of the base layers. A reset of
-either domain leaves no error pending: the first access after it is judged
-on its own offset and strobes.
+is taken, and the slave takes its next access as after any other write. An
+access that gets OKAY keeps the handshake and cycle counts of a tile without
+the error responses. A reset of either domain leaves no error pending: the
+first access after it is judged on its own offset and strobes.
 
 Scan ports
 ----------
@@ -328,8 +366,10 @@ after power-up until written.
      - ``STATUS``
      - RO
      - see text
-     - bits 1:0 ``ENGINES``; bits 14:8 headers in the tile (accepted and not
-       yet sent, 0 to 64); bit 16 ``QUIET``, the quiet period is running
+     - bits 1:0 ``ENGINES``, the number of engines (1 in the one-engine
+       tile, 2 in the two-engine tile); bits 14:8 headers in the tile
+       (accepted and not yet sent, 0 to 64); bit 16 ``QUIET``, the quiet
+       period is running
    * - 0x0008
      - ``FEATURES``
      - RO
@@ -340,7 +380,8 @@ after power-up until written.
      - RO
      - see text
      - bits 3:0 ``METAL``: the metal revision, 0 in the base layers of release
-       1.3 and 1 in metal revision 1. Other bits read 0. The value is set by
+       1.3 and 1 in metal revision 1 of the one-engine tile, and 0 in release
+       E2-1.0 of the two-engine tile. Other bits read 0. The value is set by
        tie cells, so it holds through every reset
    * - 0x0010
      - ``CNT_HDR_IN``
@@ -443,6 +484,12 @@ Resources shared by two requests
        cycle in which no engine fetches from that bank
    * - two engines fetching from one bank
      - one is served and the other waits a cycle, round robin
+   * - lookup requests of two engines at ``lkup_req``
+     - one request a cycle, the queues served round robin, the engine after
+       the one served last first. Each engine's requests leave in the order
+       issued
+   * - a header at the ingress with both engines having room
+     - the engine after the one that took the previous header
    * - lookup response against a background load or a descriptor write at the
        lookup-result memory
      - the response is written in the cycle it arrives; the other waits. A
@@ -459,7 +506,8 @@ Resources shared by two requests
      - the higher slot wins: compare/ALU slot 1, then slot 0, then extract slot
        1, then slot 0
    * - two engines finishing headers in one cycle
-     - order free; headers still leave in arrival order
+     - each egress bank takes one engine's beat a cycle, round robin, and the
+       other engine waits a cycle. Headers still leave in arrival order
    * - code write to a bundle and an AXI4-Lite read of it
      - in the order in which their addresses were accepted
 
@@ -467,13 +515,20 @@ Engines and threads
 -------------------
 
 Each engine runs 16 threads, and each thread processes one packet at a time and
-holds the next one. A header accepted at the ingress goes to any thread of any
-engine that has room; which one is free and is not visible outside, because the
-headers leave in arrival order. At most 64 headers are in the tile at once,
-whatever the engine count. A header is in the tile from its second beat at the
-ingress until its second beat is taken at the egress, and it holds its place in
-the egress from the first to the last of these, even when its window is free
-long before.
+holds the next one. A header accepted at the ingress goes to an engine that has
+room, which is a thread with a free window. In the two-engine tile the
+ingress deals headers in round-robin order, to the first engine with room
+counting from the engine after the one that took the previous header, so
+headers alternate while both engines have room. Which thread of the engine
+takes a header is free. The choice is seen at the ports only through a program
+that writes its thread identity (source 58) into the header, because headers
+leave in arrival order whatever engine and thread processed them. The ingress
+gives each header an egress slot in arrival order, and the egress releases one
+header at a time, in slot order, once both its beats are in. At most 64
+headers are in the tile at once, whatever the engine count. A header is in the
+tile from its second beat at the ingress until its second beat is taken at the
+egress, and it holds its place in the egress from the first to the last of
+these, even when its window is free long before.
 
 A thread starts a packet at ``DISPATCH[d]``, where d is the descriptor's dispatch
 class, with its 16 flags clear and its 32 registers zero. It runs bundles in
@@ -675,7 +730,10 @@ next thread is already loaded. A bundle that reads a register or the
 descriptor written by the bundle just before it in the same thread costs one
 cycle. The descriptor is read through sources 48 and 49, and ``LKUP`` and
 ``LKWAIT`` read r24 to r28 for the key. Two engines fetching
-from one instruction bank in one cycle cost one of them a cycle.
+from one instruction bank in one cycle cost one of them a cycle. In the
+two-engine tile a lookup request can wait a cycle at the port while the other
+engine's request leaves, and it stalls its engine only when that engine's
+queue of four is full.
 
 Resets
 ------
