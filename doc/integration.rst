@@ -9,7 +9,8 @@ ten macros in all. Headers enter on the west edge and leave on the east edge in
 arrival order, lookups leave and return on the north edge, and the AXI4-Lite
 port, scan, clocks and resets sit on the south edge. What the block does at its
 ports is specified in the Merlon-PPE interface, and its implementation in the
-Merlon-PPE plan.
+Merlon-PPE plan. A two-engine tile with the same ports, release E2-1.0, is a
+block of its own with a larger outline (section Two-engine tile).
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,37 @@ Merlon-PPE plan.
 The die and core are from the floorplan log
 (``build/flow/floorplan/floorplan.log``) and the throughput from the sign-off
 bench's ``+test=workload`` run, the same for both revisions.
+
+Line rate
+---------
+
+The chip's 800 Gb/s full duplex at minimum-size packets (64 bytes and 20 bytes
+of preamble and gap, 672 bits on the line) is 1.19 billion packets a second
+each way and 2.38 billion in all. Shared over 48 tiles that is 49.6 million
+packets a second for each tile, one packet every 17.1 cycles at 850 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - cycles a packet
+     - packets a second, one tile
+     - packets a second, 48 tiles
+     - share of the line rate
+   * - one engine, measured
+     - 26.0
+     - 32.7 million
+     - 1.57 billion
+     - 66%
+   * - two engines, the goal
+     - 16.0
+     - 53.1 million
+     - 2.55 billion
+     - 107%
+
+The one-engine tile therefore carries about two thirds of the line rate, and a
+chip that needs all of it from 48 tiles takes the two-engine tile (section
+Two-engine tile). The one-engine figure is the bench's ``+test=workload`` run.
 
 Revisions
 ---------
@@ -118,11 +150,15 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 The figures below depend on the layout and change with each build. They are
-from the release 1.3 runs (Release 1.3 sign-off record), whose views the
-sections below read, except the mean register arrivals, which are from the
-release 1.2 views and were not read again. Metal revision 1 moves the
-setup slack by -0.1 ps (base) and +2.1 ps (flow-hash) and leaves hold at FF,
-power and drop as in its release (Metal revision 1 sign-off record).
+from the release 1.3 runs (Release 1.3 sign-off record). The mean register
+arrivals were read again from each release database's views. The clock
+crossings, the port budgets in the timing models and the drop table of the
+sections below are from the release 1.2 views and say so. Metal revision 1
+moves the setup slack by -0.1 ps (base) and +2.1 ps (flow-hash) and leaves
+hold at FF, power and drop as in its release (Metal revision 1 sign-off
+record). It leaves the ``clk`` arrivals as in release 1.3 and moves the
+``lite_clk`` arrivals to 303.1, 214.9 and 164.9 ps (base) and 309.9, 220.1 and
+168.5 ps (flow-hash) at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -143,14 +179,14 @@ power and drop as in its release (Metal revision 1 sign-off record).
      - at most 46.0% (base), at most 52.0% (flow-hash)
      - 42.6%
      - 44.1%
-   * - mean register arrival of ``clk`` at SS, TT, FF (release 1.2)
+   * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - 274.2, 204.9, 165.9 ps
-     - 276.7, 208.2, 169.5 ps
-   * - mean register arrival of ``lite_clk`` at SS, TT, FF (release 1.2)
+     - 288.1, 216.1, 175.4 ps
+     - 265.7, 198.9, 161.4 ps
+   * - mean register arrival of ``lite_clk`` at SS, TT, FF
      -
-     - 313.3, 220.7, 167.7 ps
-     - 310.2, 218.4, 165.8 ps
+     - 301.6, 213.9, 164.1 ps
+     - 307.7, 218.6, 167.5 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
      - 350.8 ps
@@ -402,8 +438,8 @@ other way, and an earlier one from the other two.
      - 54.9
 
 The slacks are register to register, after the uncertainty above, from the
-worst paths of the base release run's views (``views/checks_ss.rpt`` and its
-twins). The flow-hash revision's views allow at least 24.6 ps of lag and
+worst paths of the base revision's release 1.2 views (``views/checks_ss.rpt``
+and its twins). The flow-hash revision's views allow at least 24.6 ps of lag and
 50.1 ps of lead, both at FF. The chip must therefore bring ``lite_clk`` to its
 pin no more than 22.7 ps after ``clk`` (base, TT) and no more than 50.1 ps
 before it (flow-hash, FF), at every corner, so that either revision fits.
@@ -412,20 +448,23 @@ The chip's clock tree is balanced against the block's insertion delay. The
 port budgets count from the mean arrival of each clock at the block's
 registers, from an ideal edge at the clock pin, as the layout figures give it
 for each corner. The timing models carry the spread as well, in their clock
-tree path arcs. By the base revision's SS model a rising ``clk`` edge reaches
-the registers between 215.7 and 315.6 ps after an ideal edge at the pin, and
-``lite_clk`` between 307.7 and 318.6 ps.
+tree path arcs. By the base revision's release 1.2 SS model a rising ``clk``
+edge reaches the registers between 215.7 and 315.6 ps after an ideal edge at
+the pin, and ``lite_clk`` between 307.7 and 318.6 ps.
 
-Inside the base revision the ``lite_clk`` registers are 39.1 ps later than the
-``clk`` registers at SS, 15.8 ps later at TT and 1.8 ps later at FF, and
-inside the flow-hash revision 33.5 ps later, 10.2 ps later and 3.7 ps earlier.
+Inside the base revision of release 1.3 the ``lite_clk`` registers are
+13.5 ps later than the ``clk`` registers at SS, 2.2 ps earlier at TT and
+11.3 ps earlier at FF, and inside the flow-hash revision 42.0 ps, 19.7 ps and
+6.1 ps later. In metal revision 1 they are 15.0 ps later, 1.2 ps earlier and
+10.5 ps earlier (base), and 44.2 ps, 21.2 ps and 7.1 ps later (flow-hash).
 The clock tree stage delays ``lite_clk`` at its root with RVT buffers until its
 mean register arrival is no more than 8 ps ahead of that of ``clk``, because an
 early ``lite_clk`` failed hold on the crossings to ``clk`` at FF (Clock tree
-and hold study record). On estimated wiring that stage left ``lite_clk`` 6.9 ps
-late at SS in the base revision and 0.3 ps early in the flow-hash revision,
-after eight buffers in each (``cts/cts.log``). The offset is already in the
-slacks above, so the chip balances the two clock pins, not the two sets of
+and hold study record). In the release 1.2 runs, on estimated wiring, that
+stage left ``lite_clk`` 6.9 ps late at SS in the base revision and 0.3 ps
+early in the flow-hash revision, after eight buffers in each
+(``cts/cts.log``). Each layout's offset is already in the crossing slacks of
+its own views, so the chip balances the two clock pins, not the two sets of
 registers.
 
 Resets and the quiet period
@@ -506,7 +545,7 @@ delay, for the worst pin of each group. It comes before the clock
 uncertainty, the delay of the chip's own driver and the on-chip variation of
 the block's clock tree, which the chip's timing adds.
 
-.. list-table:: Setup at SS, mean arrival 274.2 ps (``clk``) and 313.3 ps (``lite_clk``)
+.. list-table:: Setup at SS, release 1.2 views, mean arrival 274.2 ps (``clk``) and 313.3 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -570,7 +609,7 @@ the block's clock tree, which the chip's timing adds.
      - 1,180
      - +924.1
 
-.. list-table:: Hold at FF, mean arrival 165.9 ps (``clk``) and 167.7 ps (``lite_clk``)
+.. list-table:: Hold at FF, release 1.2 views, mean arrival 165.9 ps (``clk``) and 167.7 ps (``lite_clk``)
    :header-rows: 1
 
    * - ports
@@ -614,8 +653,9 @@ the block's clock tree, which the chip's timing adds.
      - 234.8
      - +67.1
 
-The figures are from the views of the base release run (``python3
-scripts/model_budgets.py --views build/flow/views --corners ss,tt,ff``). Every
+The figures are from the views of the base revision's release 1.2 run
+(``python3 scripts/model_budgets.py --views build/flow/views --corners
+ss,tt,ff``), with that release's mean arrivals. Every
 budget holds at every corner, the smallest setup margin being +161.3 ps at SS
 (``hdr_in_tvalid``) and the smallest hold margin +28.1 ps at FF
 (``s_axil_araddr[8]``). The flow-hash revision's views (``build/hash/views``)
@@ -666,8 +706,8 @@ judged with each net held at the full supply on those pins.
    :header-rows: 1
 
    * - rail
-     - base, release run
-     - flow-hash, release run
+     - base, release 1.2 run
+     - flow-hash, release 1.2 run
      - left of 3% for the chip's grid
    * - ``VDD``
      - 0.75% (5.24 mV)
@@ -790,3 +830,161 @@ points rest on random runs of 20,000 cycles. Three mutants of the
 bench's draws survive in each release 1.3 run (28 of 30 caught in the full
 draw, 19 of 20 in the control draw). The two registers that metal revision 1
 builds from spare flops are on no scan chain.
+
+Two-engine tile
+---------------
+
+Release E2-1.0 is ``ppe_tile`` built with two engines (``ENGINES`` = 2) in an
+outline of its own, for a chip that needs the full line rate from 48 tiles
+(section Line rate). It has the top module, ports, pin names, pin edges and
+pin order of the one-engine tile, and its clocks, resets, modes, port budgets,
+M7 reserve, supply layers and scan ports. It ships in a base and a flow-hash
+revision of one outline, which differ as the one-engine revisions do. Its base
+layers answer the AXI4-Lite error responses of metal revision 1, with
+``REVISION`` reading 0 and ``STATUS.ENGINES`` reading 2, and software tells
+the tiles apart by these two registers (Merlon-PPE interface, section Error
+responses). The tile does not fit the one-engine tile's slot of the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top module and parameters
+     - ``ppe_tile``, ``ENGINES`` = 2, ``QUIET_CYCLES`` = 512
+   * - die
+     - 290.304 x 181.440 um (1.6:1, 52,672.8 um2), origin at the south-west
+       corner
+   * - core
+     - 288.144 x 179.280 um, 1.08 um inside the die on each side
+   * - macros
+     - 4 fakeram_256x128, 8 fakeram7_64x256, 1 fakeregfile_64x64
+   * - throughput
+     - one packet per 16 cycles or less, @@E2_CPP@@ measured (base) and
+       @@E2_HASH_CPP@@ (flow-hash) on the bench's forwarding program
+   * - views
+     - ``build/e2/views/`` (base) and ``build/e2_hash/views/`` (flow-hash),
+       with the file names of the one-engine views
+
+The die and core are those of the derivative's floorplan log
+(``build/e2/floorplan/floorplan.log``), and the die area goes into the tile's
+locked limits once both revisions have routed in it (@@E2_DIE_AREA@@). The
+instruction banks stand in a column in the middle of the die with the egress
+banks under them (x 104.22 to 186.10 um), each engine's three memories stand
+against its own side, and the descriptor store stands east of the column. The
+Merlon-PPE plan, section Two-engine derivative, gives the floorplan.
+
+The tile's lookup tags carry engine 0 or 1 in bits 7:6, and the lookup engine
+must return them unchanged as for the one-engine tile. A tag whose engine
+field is 2 or 3 is dropped and counted. The two engines share the lookup
+request port, and the Merlon-PPE interface, section Lookup ports, gives the
+order of their requests.
+
+Pins of the two-engine tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins have the names, layers, edges and order of the one-engine tile
+(section Pins), and each edge's pins are spread evenly over a fixed span by
+the same rule. The spans follow the larger die, so the positions differ from
+the one-engine tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um)
+     - pins
+   * - west, south to north
+     - M4
+     - y 1.08 to 180.36, the core height
+     - 323
+   * - east, south to north
+     - M4
+     - y 1.08 to 180.36, the core height
+     - 323
+   * - north, west to east
+     - M5
+     - x 104.22 to 186.10, over the bank column
+     - 299
+   * - south, west to east
+     - M5
+     - x 72.576 to 217.728, the middle half of the die
+     - 152
+
+The pin order file of each release run (``views/ppe_tile.pins.csv``) gives
+every position. The flow-hash revision's sign-off holds its outline, pins and
+pin order to the base revision's (``frozen`` check), so both revisions fit one
+slot of the array.
+
+Layout figures of the two-engine tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the release E2-1.0 runs (``make e2-signoff`` and
+``make e2-hash-signoff``), read as for the one-engine tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base, release run
+     - flow-hash, release run
+   * - synthesized cells
+     - setting 96,000, at most 144,000
+     - @@E2_CELLS@@
+     - @@E2_HASH_CELLS@@
+   * - routed standard cells, spares included
+     -
+     - @@E2_ROUTED_CELLS@@
+     - @@E2_HASH_ROUTED_CELLS@@
+   * - spare cells
+     - the plan's rule, about 2% of the cell area
+     - @@E2_SPARES@@
+     - @@E2_HASH_SPARES@@
+   * - hold cells
+     -
+     - @@E2_HOLD_CELLS@@
+     - @@E2_HASH_HOLD_CELLS@@
+   * - standard-cell utilization, routed
+     - at most 46.0% (base), at most 52.0% (flow-hash)
+     - @@E2_UTILIZATION@@
+     - @@E2_HASH_UTILIZATION@@
+   * - mean register arrival of ``clk`` at SS, TT, FF
+     -
+     - @@E2_ARRIVALS_CLK@@
+     - @@E2_HASH_ARRIVALS_CLK@@
+   * - mean register arrival of ``lite_clk`` at SS, TT, FF
+     -
+     - @@E2_ARRIVALS_LITE@@
+     - @@E2_HASH_ARRIVALS_LITE@@
+   * - latest register arrival of ``clk`` at SS
+     - 300 ps (the plan's)
+     - @@E2_INSERTION_SS@@
+     - @@E2_HASH_INSERTION_SS@@
+   * - register skew of ``clk`` at SS
+     - 40 ps (the plan's)
+     - @@E2_SKEW_SS@@
+     - @@E2_HASH_SKEW_SS@@
+   * - setup slack at SS, every mode
+     - no negative slack
+     - @@E2_SETUP_SS@@
+     - @@E2_HASH_SETUP_SS@@
+   * - hold slack at FF, every mode
+     - at least 15 ps (the plan's floor)
+     - @@E2_HOLD_FF@@
+     - @@E2_HASH_HOLD_FF@@
+   * - static IR drop, worst rail
+     - 3%
+     - @@E2_DROP@@
+     - @@E2_HASH_DROP@@
+   * - power on the bench workload (estimate)
+     -
+     - @@E2_POWER@@
+     - @@E2_HASH_POWER@@
+
+The tile's own crossing slacks between ``clk`` and ``lite_clk`` set how far
+the chip may let ``lite_clk`` lag (@@E2_LITE_LAG@@) or lead
+(@@E2_LITE_LEAD@@) ``clk`` at the tile's pins. The budgets of section Port
+budgets apply unchanged. The macros have typical views only, so power, drop
+and every model figure that rests on a macro are estimates. @@E2_SIGNOFF@@
