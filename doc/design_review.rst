@@ -499,3 +499,125 @@ cycle before a core reset (the reset lasts at least four cycles, so the margin
 is at least four cycles), clock gates under reset and in shift, pin counts
 against the edges, the port budgets, and the critical loop at SS with the
 derates.
+
+The two-engine derivative (Merlon-PPE plan, section Two-engine derivative) was
+reviewed in the same way by one reader who had no part in it, from the
+requirements, that section, the derivative's locked limits and the project at
+release 1.3-M1. It gave rows D1 to D11. The locked limits were found right.
+Their goal names match the bench's ``FIGURE engines`` and ``FIGURE
+cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - serious
+     - The interface tied the error responses to ``REVISION`` (the base
+       layers, reading 0, always answer OKAY), and the bench expects SLVERR
+       only when its metal revision is not 0. The derivative's RTL answers
+       SLVERR with ``REVISION`` 0, so the axil and both reset runs fail, and
+       with the metal revision set to 1 the ``REVISION`` check fails instead.
+     - The error responses follow the layer set: metal revision 1 of the
+       one-engine tile and every revision of the two-engine tile. The bench
+       takes its expectation from ``STATUS.ENGINES`` and its metal revision.
+       The one-engine ``rtl/`` and ``tb/`` stay as released, and the
+       derivative's sources are copies. Interface document, Error responses.
+     - ``+test=axil``, ``+test=core_reset`` and ``+test=lite_reset`` on both
+       derivative revisions with the SLVERR checks live and ``REVISION`` 0,
+       and the one-engine metal patch's CI steps unchanged: @@D1_RESULT@@
+   * - D2
+     - serious
+     - ``FEATURES`` holds bit 0 (``HASH``) alone, and the axil run expects
+       exactly that after a write of all ones. ``eco/hash.patch`` adds its
+       case item beside the 0x0008 decode. An engine field in ``FEATURES``
+       fails the base derivative's bench, and through the patch the flow-hash
+       derivative reads ``HASH`` 0, so every hashed packet mismatches.
+     - ``FEATURES`` is unchanged. ``STATUS.ENGINES`` (bits 1:0, from the
+       parameter) already reads 2.
+     - ``+test=axil`` on both derivative revisions, with ``STATUS.ENGINES``
+       2 and ``FEATURES`` exactly 0 or 1, and the flow-hash copy patched
+       without fuzz: @@D2_RESULT@@
+   * - D3
+     - minor
+     - make forced ``ENGINES`` on synthesis and on the equivalence reference
+       from ``rtl/ppe_tile.sv``, so a derivative copy whose default is 2 was
+       synthesized with one engine, and a change of that file made every
+       one-engine target two-engine.
+     - The forced value is read from the copy's ``ppe_tile.sv``.
+     - ``make e2-synth`` (13 macros, 74,674 cells) and the equivalence of the
+       derivative's placed netlist: @@D3_RESULT@@
+   * - D4
+     - minor
+     - The crossings were those of the one-engine layout. With the egress
+       banks in the centre column, engine 0's finished headers travel a short
+       way, and the long 256-bit crossings are the ingress to engine 1's
+       header windows and the egress banks to the output stage by the east
+       pins.
+     - The crossings are restated from the derivative's floorplan, each
+       through a register slice at mid-span. Plan, Crossings and register
+       slices.
+     - Placed slack and length of each crossing: @@D4_RESULT@@
+   * - D5
+     - minor
+     - "Close in one cycle" merged X and F1, although the target is
+       registered at the end of X and F1 starts from it in the next cycle. At
+       one engine X alone arrived at 1,030 ps against 1,111 ps.
+     - X and F1 are read as separate stages of each engine (``make
+       e2-stage-slack``).
+     - Placed X slack of +99.6 ps (engine 0) and +79.2 ps (engine 1), F1
+       slack of +473.0 ps and +365.9 ps, at SS on the fenced placement
+       (``build/e2/place/stage_slack.log``).
+   * - D6
+     - minor
+     - The planned trunk through the bank column added about 50 ps of
+       insertion in the one-engine trial, where insertion is already 350.8 ps
+       against 300 ps with about half the flops.
+     - The plan states the insertion expected from the tree's depth, and a
+       trunk is used only where a trial on the derivative favours it.
+     - The project's clock check at SS on the derivative's extracted
+       parasitics: @@D6_RESULT@@
+   * - D7
+     - minor
+     - The one-engine sizing gave 46.0% planned and 51.1% routed at release
+       1.0.
+     - The outline is sized with release 1.3's growth from the scan netlist
+       to the routed cells (about 1.21 times), and the die area is locked
+       after both revisions have routed.
+     - ``scripts/utilization.py`` on both revisions' routed layouts:
+       @@D7_RESULT@@
+   * - D8
+     - minor
+     - The base-layer digest cannot show a one-engine layout unchanged when
+       only its routing moved.
+     - A digest of each one-engine release's whole final DEF, checked by the
+       four one-engine sign-off targets.
+     - The digest seen to fail on a changed routing setting: @@D8_RESULT@@
+   * - D9
+     - minor
+     - Hold targets taken from the hold-cell reading could lower the 15 ps
+       floor that row E4 set for metal-only changes.
+     - The floor may rise and never falls. Plan, Two-engine derivative.
+     - Hold at FF in sign-off on both revisions: @@D9_RESULT@@
+   * - D10
+     - minor
+     - A flow-hash configuration named after its file makes the lock check
+       look for a limits file that does not exist, and the one-engine
+       response allowances do not hold in the derivative, which answers
+       SLVERR.
+     - Names ``ppe_tile_e2`` and ``ppe_tile_e2-hash``, both including
+       ``signoff/ppe_tile_e2.limits.toml``, with the response allowances left
+       out.
+     - ``signoff run --only lock,design,bench`` on both derivative
+       configurations: @@D10_RESULT@@
+   * - D11
+     - minor
+     - CI checked nothing of the derivative.
+     - CI runs the derivative's structure and bench checks within its time
+       limit.
+     - CI run time with those steps: @@D11_RESULT@@
