@@ -20,11 +20,16 @@ proc worst {label from to} {
 }
 
 # X ends at the fetch address register, F1 starts there and ends at the
-# bank address pins through the shared arbiter
+# bank address pins and the banks' clock gate enables through the shared
+# arbiter
 set banks [get_cells -hierarchical u_ifetch.g_bank*.u_bank.u_macro]
 set bank_pins [get_pins -of_objects $banks -filter "direction == input"]
 set bank_pins [lsearch -all -inline -regexp [lmap pin $bank_pins { get_full_name $pin }] {/(addr_in|ce_in)}]
-if {![llength $bank_pins]} { error "stage slack: no bank address pins" }
+set gates [get_cells -quiet -hierarchical u_ifetch.g_bank*.u_bank.u_gate.u_cell]
+lappend bank_pins {*}[lmap pin [get_pins -quiet -of_objects $gates -filter "direction == input"] {
+  expr {[string match */ENA [get_full_name $pin]] ? [get_full_name $pin] : [continue]}
+}]
+if {![llength $bank_pins] || ![llength $gates]} { error "stage slack: no bank address pins or clock gates" }
 for {set engine 0} {[llength [get_cells -quiet g_engine\[$engine\].u_engine.u_branch.fetch_pc*]]} {incr engine} {
   set fetch_pc [get_cells g_engine\[$engine\].u_engine.u_branch.fetch_pc*]
   worst "engine $engine X" {} [get_pins -of_objects $fetch_pc -filter "direction == input"]

@@ -70,7 +70,9 @@ for {set round 0} {$round < 50 && [llength $free]} {incr round} {
 # fences
 # engine 0 from the ingress strip to the bank column, engine 1 from the
 # column to the output strip, less the descriptor store and the channel west
-# of it, which its pins face
+# of it, which its pins face. The strips north and south of the column stay
+# free for the wires that pass round it: with the engines given 15 um of each
+# and the ingress slice held between them, 1,368 gcell edges there overflowed.
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
@@ -93,20 +95,30 @@ set fences [dict create \
   0 [list [list [expr {$x0 + $strip}] $y0 $column_west $y1]] \
   1 [list [list $column_east [expr {[$store yMax] + $gap}] [expr {$x1 - $strip}] $y1] \
           [list [$store xMax] $y0 [expr {$x1 - $strip}] [expr {[$store yMax] + $gap}]]]]
+
 set engine_fences {}
-dict for {engine boxes} $fences {
-  set region [odb::dbRegion_create $block engine_$engine]
+dict for {name boxes} $fences {
+  set region [odb::dbRegion_create $block fence_$name]
   $region setRegionType EXCLUSIVE
-  foreach box $boxes { odb::dbBox_create $region {*}$box }
+  set area 0.0
+  foreach box $boxes {
+    lassign [lmap value $box { expr {int($value)} }] bx0 by0 bx1 by1
+    odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+    set area [expr {$area + double($bx1 - $bx0) * ($by1 - $by0) / $dbu / $dbu}]
+  }
   lappend engine_fences $region
   set members 0
+  set cell_area 0.0
   foreach inst [array names label] {
-    if {$label($inst) eq $engine} {
+    if {$label($inst) eq $name} {
       $region addInst $inst
       incr members
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
   }
-  puts "engine regions: engine $engine holds $members cells"
+  puts [format "engine regions: %s holds %d cells of %.0f um2 in %d boxes of %.0f um2" \
+    $name $members $cell_area [llength $boxes] $area]
 }
 set shared [llength [lsearch -all [lmap inst [array names label] { set label($inst) }] shared]]
 puts "engine regions: $shared shared cells, [llength $free] without a label after $round rounds"

@@ -29,3 +29,15 @@ set hold_margin 25
 # the one-engine tile into the core, and the first route left 28 gcell edges
 # one track over on M2 and M4 along them
 set global_route_adjustment {M2 0.15 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
+
+# floorplan
+# the column stands west of the centre by about half the descriptor store's
+# share of engine 1's half (1,560 um2 over a core 179 um high), which evens
+# the engines' room
+set column_shift 4.32
+
+# clock tree
+# the egress banks are written from both engines across the column and read
+# into registers by the output stage with over 400 ps to spare, so they are
+# clocked with the mean register rather than ahead of it
+set memory_clock_leads {u_egress.g_bank* 0}
