@@ -388,7 +388,7 @@ SLACK_STAGE ?= place
 .PHONY: stage-slack
 stage-slack:
 	$(call run_layout,scripts/stage_slack.tcl,$(FLOW_BUILD)/$(SLACK_STAGE)/stage_slack.log,FLOW_SETTINGS=$(abspath $(FLOW_DIR))/settings.tcl SLACK_STAGE=$(SLACK_STAGE))
-	grep -E '^engine' $(FLOW_BUILD)/$(SLACK_STAGE)/stage_slack.log
+	grep -E '^(engine|crossing)' $(FLOW_BUILD)/$(SLACK_STAGE)/stage_slack.log
 
 # two-engine derivative
 # Its sources are copies made here: the one-engine RTL and bench, then

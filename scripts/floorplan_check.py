@@ -117,13 +117,15 @@ def check_chains(report, design, macros, chains):
                 f"chain membership: {len(listed)} flops listed, {len(scan_flops)} scan flops placed, "
                 f"{spare_flops} spare flops left off")
 
+    # the two-engine derivative has up to eleven repeaters and delay cells
+    # between a chain's last flop and its scan-out pin
     def reach(net, inverted=False):
         """Loads behind a net through repeaters, each with its inversion."""
         found = {}
         pending = [(net, inverted, 0)]
         while pending:
             current, parity, depth = pending.pop()
-            if current is None or depth > 8:
+            if current is None or depth > 32:
                 continue
             for connection in design.nets.get(current, ([], set()))[0]:
                 if connection[0] == "PIN":

@@ -4,13 +4,16 @@
 # is the one-engine tile's
 
 # floorplan
-# outline frozen from the derivative's first synthesis by the one-engine
-# rule, with release 1.3's growth from the scan netlist to the routed cells;
-# the row count is a multiple of eight, so that the north and south core
-# edges lie on the same M4 track offset (die 290.304 x 181.440 um)
+# outline frozen by the one-engine rule at the derivative's synthesis with
+# its register slices (76,083 cells, 12,714.6 um2 after the scan swap),
+# grown by the 1.21 that both release 1.3 and the derivative's first route
+# measured from the scan netlist to the routed cells; the row count is a
+# multiple of eight, so that the north and south core edges lie on the same
+# M4 track offset. 664 rows planned 46.1% and routed 46.0%, over the bound;
+# 672 rows plan 44.5% (die 293.760 x 183.600 um).
 set placement_growth 0.21
-set core_rows 664
-set core_sites 5336
+set core_rows 672
+set core_sites 5400
 
 # placement
 # the channel between the two inner instruction banks carries both banks'
