@@ -47,6 +47,16 @@ step early signoff run signoff/ppe_tile.toml --early $flow/place/ppe_tile.def --
 step floorplan python3 scripts/floorplan_check.py --def $flow/place/ppe_tile.def \
   --settings flow/settings.tcl --chains $flow/place/scan_chains.txt
 
+# two-engine derivative: function on its copied sources, the flow through
+# equivalence and a legal placement with its floorplan check
+step e2 make e2-src e2-hash-src
+step e2-function signoff run signoff/ppe_tile_e2.toml --only lock,design,bench --out build/signoff/ci-e2
+step e2-hash-function signoff run signoff/ppe_tile_e2_hash.toml --only lock,design,bench --out build/signoff/ci-e2-hash
+step e2-flow make e2-flow-ci
+step e2-place make e2-place
+step e2-floorplan python3 scripts/floorplan_check.py --def build/e2/place/ppe_tile.def \
+  --settings build/e2/src/flow/settings.tcl --chains build/e2/place/scan_chains.txt
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
