@@ -59,6 +59,9 @@ whole DEF fails, on the nets section alone::
     differs: committed 'nets 1569872 175dd7ce...', built 'nets 1571956 e2db9ec4...'
     FAIL whole DEF: .../metal/final/ppe_tile.def differs from eco/final_def_base.txt
 
-The metal revisions' own digests are checked by the release run of ``make
-signoff``; their stage had not been rebuilt from a clean checkout when this
-record was written.
+In the same checkout the metal stage (``make FLOW_BUILD=build/metal
+METAL_BASE=build/flow metal-eco``, and the flow-hash one) rebuilt release
+1.3-M1 exactly::
+
+    PASS whole DEF: build/metal/final/ppe_tile.def matches eco/final_def_metal.txt (whole_def 1d1345b0...)
+    PASS whole DEF: build/hash_metal/final/ppe_tile.def matches eco/final_def_hash_metal.txt (whole_def 75ca2cc4...)
