@@ -1640,7 +1640,7 @@ three patches are applied in order:
 * ``eco/e2.patch``, which sets the ``ENGINES`` default to 2, sets
   ``METAL_REVISION`` back to 0 in ``ppe_metal_revision`` and in the bench
   package, and adds the two register slices of the long crossings
-  (@@SLICE_NAMES@@).
+  (section Crossings and register slices).
 * ``eco/hash.patch``, for the flow-hash revision only, in
   ``build/e2_hash/src``. It applies without fuzz.
 
@@ -1700,10 +1700,12 @@ clocks and Clocking).
 Outline
 ~~~~~~~
 
-The outline is sized from the first synthesis by the one-engine rule (section
-Area and outline), with the growth from the scan netlist to the routed cells
-that release 1.3 measured, about 1.21 times, in place of 5%. A base revision
-at 46% or less and a flow-hash revision at 52% or less must both route in it.
+The outline is sized by the one-engine rule (section Area and outline), with
+the growth from the scan netlist to the routed cells that release 1.3
+measured, about 1.21 times, in place of 5%. A base revision at 46% or less
+and a flow-hash revision at 52% or less must both route in it. The figures
+are those of the floorplan log of the derivative with its register slices
+(76,083 cells, 17,139 of them registers).
 
 .. list-table::
    :header-rows: 1
@@ -1711,42 +1713,40 @@ at 46% or less and a flow-hash revision at 52% or less must both route in it.
    * - item
      - figure
    * - flops
-     - 16,560
+     - 17,139
    * - standard cells, synthesized
-     - 11,256.3 um2
+     - 11,465.2 um2
    * - standard cells after the scan swap
-     - 12,463.5 um2
+     - 12,714.6 um2
    * - macros
      - 18,300.8 um2
-   * - placed cells, 12,463.5 x 1.21
-     - 15,080.8 um2
-   * - core target, 18,300.8 + 15,080.8 / 0.46
-     - 51,085.1 um2
-   * - the rule's outline, 660 rows
-     - core 286.416 x 178.200 um
-   * - frozen outline, 664 rows of 5,336 sites
-     - core 288.144 x 179.280 um, die 290.304 x 181.440 um (1.60:1)
+   * - placed cells, 12,714.6 x 1.21
+     - 15,384.7 um2
+   * - frozen outline, 672 rows of 5,400 sites
+     - core 291.600 x 181.440 um, die 293.760 x 183.600 um (1.60:1)
    * - planned utilization
-     - 45.2%
+     - 44.5%
 
-The cell and macro areas, the outline and the utilization are those of the
-floorplan log (``build/e2/floorplan/floorplan.log``). The row count is raised
-from 660 to 664, a multiple of eight. Eight rows of 0.27 um are 2.16 um, a
+The row count is a multiple of eight. Eight rows of 0.27 um are 2.16 um, a
 whole number of 0.048 um M4 pitches, so the north and south core edges and
 the bank column, which stands a multiple of eight rows above the south edge,
 lie on one M4 track offset with the engine memories. The floorplan script
-refuses macros whose pins lie on two M4 offsets. The die area of 52,672.8 um2
-goes into the derivative's locked limits once both revisions have routed in
-this outline. Until then the limits carry no die area goal.
+refuses macros whose pins lie on two M4 offsets. The first outline, 664 rows
+of 5,336 sites sized before the register slices, planned 46.1% with them and
+routed at 46.0%, over the bound, so the next multiple of eight was taken. The
+derivative's first routes measured the same growth as release 1.3 (15,344.7
+um2 routed against 12,714.6 um2 after the scan swap, 1.21 times). The die area
+of 53,934.3 um2 goes into the derivative's locked limits once both revisions
+have routed in this outline. Until then the limits carry no die-area goal.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros take the two-engine arrangement that the one-engine outline ruled
-out (section Area and outline). The instruction banks stand in a column in the
-centre, with the egress banks under them, and each engine's three memories
-are stacked against its own side of the die. Positions are die coordinates in um. The core spans x
-1.08 to 289.224 and y 1.08 to 180.36.
+out (section Area and outline). The instruction banks stand in a column in
+the centre, with the egress banks under them, and each engine's three
+memories are stacked against its own side of the die. Positions are die
+coordinates in um; the core spans x 1.08 to 292.68 and y 1.08 to 182.52.
 
 .. list-table::
    :header-rows: 1
@@ -1757,130 +1757,170 @@ are stacked against its own side of the die. Positions are die coordinates in um
      - orientation, pin edge
    * - engine 0 lookup results, header windows, contexts, top down
      - 16.08 to 49.33
-     - 133.56 to 180.36, 86.664 to 133.464, 39.768 to 86.568
+     - 135.72 to 182.52, 88.824 to 135.624, 41.928 to 88.728
      - MY, east
    * - instruction banks 0 to 3
-     - 104.22 to 186.10
-     - 71.736 to 155.736
+     - 101.628 to 183.508
+     - 73.896 to 157.896
      - R0, MY, R0, MY
    * - egress banks 0 and 1
-     - 104.22 to 170.72
-     - 24.84 to 71.64
-     - R0 west, MY east
+     - 101.628 to 134.878, 149.878 to 183.128
+     - 27.0 to 73.8
+     - MY, east
    * - descriptor store
-     - 201.10 to 209.46
-     - 24.84 to 52.84
+     - 198.508 to 206.868
+     - 27.0 to 55.0
      - R0, west
    * - engine 1 lookup results, header windows, contexts, top down
-     - 240.97 to 274.22
+     - 244.43 to 277.68
      - as engine 0
      - R0, west
 
 Bank 0 faces engine 0 and bank 3 faces engine 1, and banks 1 and 2 face the
 15 um channel between the two pairs. During global placement that channel is
 held to 30% cell density over the core's height, as the engine channel of the
-one-engine tile is. The column stands 23.76 um (88 rows) above the south core
-edge and leaves 24.6 um below the north edge. The south strip is left to the
-AXI4-Lite slave, the control registers and the clock, reset and scan pins,
-and the north strip to the lookup interface under the lookup pins. Engine 0's
-stack stands 15 um from the west edge, which leaves the ingress strip along
-the header-in pins, and engine 1's stack leaves a 15 um output strip along the
-header-out pins. Both stacks are flush with the north edge.
+one-engine tile is. Both egress banks face east: bank 0 into the middle
+channel under the inner instruction banks, bank 1 toward the output stage.
+Back to back in the first floorplans, egress bank 0 faced engine 0, and the
+output stage's reads and engine 1's writes crossed the column to reach it.
+The column stands a multiple of eight rows above the south core edge and
+4.32 um west of the centre, which gives engine 1 the room that the descriptor
+store takes from its half. The south strip under the column is left to the
+AXI4-Lite slave and the clock, reset and scan pins, and the north strip to the
+lookup interface under the lookup pins. Engine 0's stack stands 15 um from
+the west edge, which leaves the ingress strip along the header-in pins, and
+engine 1's stack leaves a 15 um output strip along the header-out pins. Both
+stacks are flush with the north edge.
 
 The descriptor store cannot stand on the east bank as in the one-engine tile,
 because the column leaves no room for it under the north edge. It stands one
 15 um channel east of the column, level with the egress banks, with its pins
-facing west toward them.
+facing west toward egress bank 1's.
 
 The pins, the M7 reserve, the power grid, the macro halo and the macro rules
 are those of the one-engine tile. The pins keep their names, edges and order
 and are spread over each edge's span by the same rule. The west and east
 spans are the core height, the north span is the width of the bank column,
-and the south span is the middle half of the die (x 72.576 to 217.728 um),
-under the column.
+and the south span is the middle half of the die.
 
 Engine fences
 ~~~~~~~~~~~~~
 
 In the first placement without fences, the placer spread each engine over the
-whole die. Engine 0's datapath registers lay from x 3 to 285 um. The first
-global route overflowed 7,527 gcell edges, most of them horizontal, in the
-bank column's x range south of y 90 um, at the egress banks' pin edges and in
-the strip under the column, and read -793.9 ps of ``clk`` setup slack on the
-global routes. The run was stopped there.
-
-``flow/e2/engine_regions.tcl`` now fences each engine into its half for global
-placement. It labels every cell by engine: first by register name
-(``g_engine[N]``) and by the engine's own copy of the control tables
-(``u_csr.g_copy[N]``), and then each unnamed cell by the label that most of its
-neighbours carry, over nets of 64 pins or fewer. Engine 0 is fenced from the
-ingress strip to the bank column and engine 1 from the column to the output
-strip, less a channel round the descriptor store. The shared units stay
-outside both fences, in the edge strips, the column and the corner by the
+whole die. Engine 0's datapath registers lay from x 3 to 285 um, and the
+first global route overflowed 7,527 gcell edges, most of them horizontal, in
+the bank column's x range south of y 90 um, with -793.9 ps of ``clk`` setup
+slack on the global routes. ``flow/e2/engine_regions.tcl`` now fences each
+engine into its half for global placement. It labels every cell by engine:
+first by register name (``g_engine[N]``) and by the engine's own copy of the
+control tables (``u_csr.g_copy[N]``), and then each unnamed cell by the label
+that most of its neighbours carry, over nets of 64 pins or fewer. Engine 0 is
+fenced from the ingress strip to the bank column and engine 1 from the column
+to the output strip, less the descriptor store and the channel west of it.
+The shared units stay outside both fences, in the edge strips, the strips
+north and south of the column, the middle channel and the corner by the
 descriptor store. The fences are removed after global placement, so that
-legalization and detailed placement are free.
+repair, the tree and legalization are free. The runs that decided the fences,
+the column shift and the egress banks' orientation and clock are in the
+Derivative floorplan and first routes record.
 
-.. list-table::
-   :header-rows: 1
+The strips round the column carry the wires that pass under and over it.
+Fencing the engines or the ingress slice into them overflowed 1,368 gcell
+edges there, so they stay with the shared units. The derivative's global
+route passes with up to 100 gcell edges one or two tracks over the router's
+reserve, every one with free tracks beyond it, against ten in the one-engine
+tile: its two engine stacks, bank column and egress banks give it twice the
+memory pin edges, and 21 to 99 such edges stood in every route. Detailed
+routing ended with no violation each time.
 
-   * - cells of the derivative's global placement
-     - count
-   * - engine 0
-     - 32,270
-   * - engine 1
-     - 32,607
-   * - shared units
-     - 9,770
-   * - without a label
-     - 14
-
-Placed with the fences, the worst ``clk`` setup slack at SS is +79.2 ps, with
-scan flops, clock gates, the functional constraints' derates (0.95 and 1.05
-on cells and nets, 0.90 and 1.10 on the macros) and 35 ps of setup
-uncertainty, on placement parasitics and ideal clocks (``build/e2/place``).
-It is engine 1's X stage. ``make e2-stage-slack`` reads each engine's X and F1 stages on the
-placed database (``build/e2/place/stage_slack.log``):
+``make e2-stage-slack`` reads each engine's X and F1 stages on the placed
+database at SS, with scan flops, clock gates, the functional constraints'
+derates (0.95 and 1.05 on cells and nets, 0.90 on the macros' early delay)
+and 35 ps of setup uncertainty, on placement parasitics and ideal clocks. F1
+ends at the banks' address and enable pins and at their clock gates'
+enables.
 
 .. list-table::
    :header-rows: 1
 
    * - stage, SS
-     - without fences (ps)
-     - with fences (ps)
-     - arrival and required, with fences (ps)
+     - first placement, no fences (ps)
+     - release floorplan (ps)
    * - engine 0 X, flags to the fetch address register
      - +95.0
-     - +99.6
-     - 998.5, 1,098.1
+     - +82.1
    * - engine 1 X
      - +99.7
-     - +79.2
-     - 1,026.1, 1,105.3
+     - +93.4
    * - engine 0 F1, fetch address register to the bank pins
      - +544.6
-     - +473.0
-     - 618.0, 1,091.0
+     - +513.8
    * - engine 1 F1
      - +520.2
-     - +365.9
-     - 725.1, 1,091.0
+     - +437.6
 
 X and F1 close separately, each in one cycle, from both sides of the column.
 The target is registered at the end of X, and F1 starts from that register in
-the next cycle. F1 here ends at the banks' address and enable pins. The
-memory clock gates' enables, which were the tighter end of F1 in the
-one-engine tile (section Critical loop), are not among these endpoints.
+the next cycle. X ends 1,014 ps after the edge against 1,096 to 1,107 ps
+required, within 7% of the period.
 
 Crossings and register slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the egress banks in the column, engine 0's finished headers travel a
-short way to egress bank 0, whose pins face it, and engine 1's reach egress
-bank 1 the same way. The two long 256-bit crossings are the ingress in the
-west strip to engine 1's header windows, and the egress banks to the output
-stage in the east strip by the header-out pins. Each goes through a register
-slice placed at mid-span (@@SLICE_NAMES@@). A slice adds one cycle of latency
-and takes a beat every cycle, so the tile's throughput is unchanged.
+The egress banks take finished beats from both engines: bank 0 every first
+beat and bank 1 every second beat, each arbitrating between the engines in
+round robin. The two long 256-bit crossings are the ingress in the west strip
+to engine 1's header windows, and the egress banks to the output stage in the
+east strip by the header-out pins. Each goes through a register slice of the
+derivative's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - registers
+     - from, to
+   * - ingress to engine 1
+     - ``u_ingress.g_slice[1]``: ``slice_data``, ``slice_desc``,
+       ``slice_slot``, ``slice_last``, ``slice_valid``, and the skid
+       register ``skid_data``, ``skid_valid``
+     - the held beats in the ingress strip, engine 1's header windows
+   * - egress banks to output stage
+     - ``u_egress``: ``slice_beat``, ``slice_user``, ``slice_last``,
+       ``slice_valid``
+     - the banks' read data and the descriptor store, the output stage's
+       registers
+
+Each slice adds a cycle of latency and takes a beat every cycle, so the
+tile's throughput is unchanged. The ingress slice of the released RTL took a
+beat only every other cycle; the skid register lets engine 1's second beat
+follow its first. Engine 0 has no slice, because its windows sit by the
+ingress.
+
+The plan put each slice at mid-span. The midpoint of the ingress crossing
+lies on the bank column, and slices held in boxes at mid-span cost 416 and
+1,368 gcell edges of overflow in two trials, so the slices stand where the
+placer puts them. At placement both crossings have more than 250 ps to spare
+on either side of their slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, SS, placed
+     - slack (ps)
+     - length (um)
+   * - held beats to the ingress slice
+     - +587.9
+     - 256.7
+   * - ingress slice to engine 1's window memory
+     - +260.0
+     - 171.5
+   * - egress banks to the egress slice
+     - +715.9
+     - 175.3
+   * - egress slice to the output stage
+     - +483.7
+     - 102.5
 
 Clock tree
 ~~~~~~~~~~
@@ -1989,8 +2029,8 @@ Hold
 
 The derivative keeps the one-engine hold floor of 15 ps at FF, which leaves
 room for a later metal-only change. The floor may rise and never falls. Hold
-is repaired at the clock tree and at global route to a margin of
-@@E2_HOLD_MARGIN@@.
+is repaired at the clock tree and at global route to a margin of 25 ps, 5 ps
+above the one-engine tile's.
 
 The margin is set against the cost seen in release 1.3 (Hold cells by class
 and stage record). Raising it from 10 to 20 ps there took setup slack from the
@@ -1998,7 +2038,10 @@ and stage record). Raising it from 10 to 20 ps there took setup slack from the
 routed repair round fires whenever routing takes more hold than the gap
 between that margin and the floor. In the flow-hash revision of release 1.3 it
 fired on one endpoint 1.6 ps under the floor and added 2,305 cells, so the
-revision carried 6,109 hold cells against 3,077 in release 1.2.
+revision carried 6,109 hold cells against 3,077 in release 1.2. Routing took
+3.4 and 6.6 ps of FF hold in release 1.3's two revisions, so a margin 10 ps
+above the floor keeps the round from firing on that loss; the cost is more
+padding at the tree and at global route.
 
 Hierarchy
 ---------
