@@ -133,7 +133,7 @@
     * - ``ppe_tile_assertions.sv``
       - assertions bound into the design on the valid bits of the active
         register set, the use of every memory output and the descriptor
-@@ -214,6 +217,29 @@
+@@ -229,6 +232,29 @@
         by hand), a first beat left alone for 60 cycles before a whole header
         (only that header goes through, and ``STATUS`` counts no header for the
         lone beat), then random framing.
@@ -163,7 +163,7 @@
  
  Checks in every run
  -------------------
-@@ -238,8 +264,13 @@
+@@ -253,8 +279,13 @@
    ``lkup_req_valid`` are low from the cycle it takes effect, two cycles after
    the pin falls, until two cycles after it rises. During an AXI4-Lite reset
    every ready and valid output of the port is low.
@@ -179,7 +179,7 @@
  
  Bound assertions
  ----------------
-@@ -327,6 +358,14 @@
+@@ -342,6 +373,13 @@
  Not tested
  ----------
  
@@ -190,10 +190,9 @@
 +* The response timing of an error write that waits through a core reset. The
 +  interface document gives it only when nothing else is in progress, so the
 +  run checks the response and not its edge.
-+
  * Two engines fetching one bank in the same cycle when the tile is built with
    one engine. The conflict run then exercises only code access against fetch.
- * The cost of a bank conflict, which the bench does not measure, and the
+ * The park and ``DONE`` costs, which the conflict run prints without
 --- /dev/null
 +++ b/tb/ppe_axil_error_tests.svh
 @@ -0,0 +1,599 @@

@@ -483,6 +483,35 @@ package ppe_programs_pkg;
     return p;
   endfunction
 
+  // Parks on a lookup to slot park_slot in its third bundle and resumes at
+  // the fourth, then runs length bundles of straight code that read no
+  // register, issues a lookup to the other slot and ends. Loaded one bundle
+  // past a multiple of 4, it resumes in bank 0 and takes the banks in turn.
+  function automatic program_t contend_program(int length, bit park_slot);
+    program_t p;
+    bundle_t b;
+    b = '0;
+    b = extract(b, 0, 24, OFF_SEQUENCE);
+    p.push_back(b);
+    p.push_back('0);
+    b = '0;
+    b = lkwait(b, park_slot);
+    p.push_back(b);
+    for (int i = 0; i < length; i++) begin
+      b = '0;
+      b = alu(b, 0, OP_ADD, 1 + i % 20, c(0), c(1));
+      p.push_back(b);
+    end
+    b = '0;
+    b = lkup(b, !park_slot);
+    p.push_back(b);
+    b = '0;
+    b = rewrite(b, 4'b1111, 2, res(park_slot, 1));
+    b = done(b);
+    p.push_back(b);
+    return p;
+  endfunction
+
   // a one-bundle loop, each pass fetches the same bank
   function automatic program_t loop_program(int base);
     program_t p;

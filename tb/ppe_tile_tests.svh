@@ -404,6 +404,146 @@
     end
   endtask
 
+  localparam int CONTEND_SHORT = 16;
+  localparam int CONTEND_LONG = 28;
+
+  // answers to every held request
+  task automatic answer_held();
+    longint due;
+    @(negedge clk);
+    hold_answers = 0;
+    foreach (held_tags[i]) begin
+      due = allocate(cycle + 3);
+      response_at[due] = '{tag: held_tags[i], data: lookup_data(out_key[held_tags[i]], lookup_seed), answer: 1'b1};
+    end
+    held_tags.delete();
+  endtask
+
+  // Two headers of classes 11 and 12 park on their first lookups, on two
+  // engines. The answers go out offset cycles apart, the first to class 11's
+  // thread unless long_first, so that both threads resume into straight code
+  // from bank 0. Each run is the time from a thread's answer to its second
+  // request.
+  task automatic contend_sample(input int offset, input bit long_first, output int engine[2], output longint run[2]);
+    bit [7:0] parked[2];
+    longint answered[2];
+    longint due;
+    longint limit;
+    int first;
+    wait_idle("before a bank conflict sample");
+    hold_answers = 1;
+    logged_edges.delete();
+    logged_tags.delete();
+    log_requests = 1;
+    send_random(11);
+    send_random(12);
+    limit = cycle + 2000;
+    while (logged_tags.size() < 2 && cycle < limit) @(posedge clk);
+    wait_cycles(40);
+    engine = '{-1, -1};
+    run = '{-1, -1};
+    foreach (logged_tags[i]) parked[logged_tags[i][0]] = logged_tags[i];
+    if (logged_tags.size() != 2 || logged_tags[0][0] == logged_tags[1][0]) begin
+      error("bench: the two headers of a bank conflict sample did not both park");
+      log_requests = 0;
+      answer_held();
+      return;
+    end
+
+    // slot 0 is class 11's park, slot 1 class 12's
+    @(negedge clk);
+    first = long_first ? 1 : 0;
+    due = cycle + 3;
+    answered[first] = due;
+    answered[1 - first] = due + offset;
+    for (int k = 0; k < 2; k++) begin
+      response_at[answered[k]] = '{tag: parked[k], data: lookup_data(out_key[parked[k]], lookup_seed), answer: 1'b1};
+    end
+    for (int i = held_tags.size() - 1; i >= 0; i--) begin
+      if (held_tags[i] == parked[0] || held_tags[i] == parked[1]) held_tags.delete(i);
+    end
+    limit = cycle + 2000;
+    while (logged_tags.size() < 4 && cycle < limit) @(posedge clk);
+    log_requests = 0;
+    for (int i = 2; i < logged_tags.size(); i++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (logged_tags[i] == (parked[k] ^ 8'd1)) begin
+          engine[k] = int'(parked[k][7:6]);
+          run[k] = logged_edges[i] - answered[k];
+        end
+      end
+    end
+    answer_held();
+    if (run[0] < 0 || run[1] < 0) error("bench: a thread of a bank conflict sample made no second request");
+  endtask
+
+  // Two engines fetching from one bank in one cycle cost one of them a
+  // cycle, round robin. Straight code takes the banks in turn, so once one
+  // engine has waited the two never meet at a bank again in that segment. A
+  // pair of segments therefore loses one cycle at most, and over all offsets
+  // every engine must lose some.
+  task automatic check_bank_conflicts();
+    int engine[2];
+    longint run[2];
+    longint alone[2];
+    int lost[2];
+    int lost_by_engine[4];
+    bit took_part[4];
+    bit [9:0] kept[2];
+    int samples;
+    if (engines < 2) begin
+      $display("bench: bank conflicts between engines not measured with one engine");
+      return;
+    end
+    kept = '{model.dispatch[11], model.dispatch[12]};
+    load_program(901, contend_program(CONTEND_SHORT, 0));
+    load_program(929, contend_program(CONTEND_LONG, 1));
+    set_dispatch(11, 901);
+    set_dispatch(12, 929);
+
+    // each thread alone, its answer 200 cycles after the other's segment
+    contend_sample(200, 0, engine, alone);
+    contend_sample(200, 1, engine, run);
+    if (run != alone) begin
+      $display("bench: runs alone %0d and %0d, then %0d and %0d cycles", alone[0], alone[1], run[0], run[1]);
+      error("the run of a thread alone on its engine changed between samples");
+    end
+
+    foreach (lost_by_engine[e]) lost_by_engine[e] = 0;
+    foreach (took_part[e]) took_part[e] = 0;
+    samples = 0;
+    for (int long_first = 0; long_first < 2; long_first++) begin
+      for (int offset = 1; offset <= 8; offset++) begin
+        contend_sample(offset, long_first, engine, run);
+        if (engine[0] == engine[1]) continue;
+        samples++;
+        for (int k = 0; k < 2; k++) begin
+          took_part[engine[k]] = 1;
+          lost[k] = int'(run[k] - alone[k]);
+          if (lost[k] < 0) error($sformatf("class %0d ran %0d cycles faster beside the other engine", 11 + k, -lost[k]));
+          else lost_by_engine[engine[k]] += lost[k];
+        end
+        if (verbose) begin
+          $display("cycle %0d: answers at offset %0d, class %0d first: engine %0d lost %0d, engine %0d lost %0d",
+                   cycle, offset, long_first ? 12 : 11, engine[0], lost[0], engine[1], lost[1]);
+        end
+        if (lost[0] + lost[1] > 1) begin
+          error($sformatf("two segments of straight code %0d cycles apart lost %0d and %0d cycles to bank conflicts, one cycle at most expected",
+                          offset, lost[0], lost[1]));
+        end
+      end
+    end
+    if (samples < 8) error($sformatf("bench: only %0d bank conflict samples ran on two engines", samples));
+    for (int e = 0; e < engines; e++) begin
+      $display("FIGURE bank_conflict_cycles_engine%0d %0d", e, lost_by_engine[e]);
+    end
+    for (int e = 0; e < engines; e++) begin
+      if (took_part[e] && lost_by_engine[e] == 0) error($sformatf("engine %0d never waited for a bank in %0d samples, round robin expected", e, samples));
+    end
+    set_dispatch(11, int'(kept[0]));
+    set_dispatch(12, int'(kept[1]));
+  endtask
+
   // bank conflicts: both engines fetch from bank 0 in the same cycles
 
   task automatic test_conflict();
@@ -429,6 +569,7 @@
     reg_write(A_CTRL, 1);
     check_costs();
     check_switch_cost();
+    check_bank_conflicts();
     set_dispatch(13, bases[13 % 5]);
     set_dispatch(14, bases[14 % 5]);
 
