@@ -123,22 +123,41 @@
      .s_axil_bresp(s_axil_bresp),
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -27,6 +27,9 @@
+@@ -5,11 +5,12 @@
+ every output against a reference model written from the Merlon-PPE interface
+ document. The design stands once, as ``dut``, with its default parameters
+ unless the macro ``TILE_PARAMETERS`` gives others (for example
+-``-DTILE_PARAMETERS=.ENGINES(2)``). The bench reads the engine count from
+-``STATUS`` and the revision from ``FEATURES`` at run time, so one bench serves
+-every engine count and both revisions. ``REVISION`` must read
+-``METAL_REVISION`` of ``ppe_tb_pkg.sv``, the one line that changes for a metal
+-revision.
++``-DTILE_PARAMETERS=.ENGINES(2)``). The bench reads the revision from
++``FEATURES`` at run time, so one bench serves both revisions. ``REVISION``
++must read ``METAL_REVISION`` of ``ppe_tb_pkg.sv`` and ``STATUS.ENGINES`` must
++read ``TILE_ENGINES`` there. These two lines are the ones that change
++between the layer sets. Metal revision 1 of the one-engine tile sets them to
++1 and 1, and the two-engine tile to 0 and 2.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -27,6 +28,9 @@
       - clocks, resets, bus models, monitors, checks and register access
     * - ``ppe_tile_tests.svh``
       - the runs, included by ``ppe_tile_tb.sv``
 +   * - ``ppe_axil_error_tests.svh``
-+     - the AXI4-Lite responses expected of the revision, a master with chosen
++     - the AXI4-Lite responses expected of the layer set, a master with chosen
 +       strobes and handshake order, and the ``axil_errors`` run
     * - ``ppe_tile_assertions.sv``
       - assertions bound into the design on the valid bits of the active
         register set, the use of every memory output and the descriptor
-@@ -229,6 +232,29 @@
+@@ -229,6 +233,30 @@
         by hand), a first beat left alone for 60 cycles before a whole header
         (only that header goes through, and ``STATUS`` counts no header for the
         lone beat), then random framing.
 +   * - ``+test=axil_errors``
-+     - Metal revision 1 only, where ``REVISION`` must read 1. Reads and writes
++     - Only in a layer set with error responses, where the ``axil`` run also
++       goes on with it after a reset of both domains. Reads and writes
 +       at the first and last offset of every range of the register map and
 +       just outside it, also with the two low address bits set. A read of an
 +       undefined offset answers SLVERR with 0, and ``s_axil_rvalid`` rises
@@ -163,28 +182,30 @@
  
  Checks in every run
  -------------------
-@@ -253,8 +279,13 @@
+@@ -253,8 +281,15 @@
    ``lkup_req_valid`` are low from the cycle it takes effect, two cycles after
    the pin falls, until two cycles after it rises. During an AXI4-Lite reset
    every ready and valid output of the port is low.
 -* AXI4-Lite responses are OKAY, hold until taken and follow an accepted
 -  access. Control outputs are never unknown after reset.
-+* AXI4-Lite responses are those of the revision that the bench expects
-+  (``METAL_REVISION`` in ``ppe_tb_pkg.sv``) for the accepted address and
-+  strobes, hold until taken and follow an accepted access. In the base layers
-+  every response is OKAY and ``lite_write`` draws the strobes at random. From
-+  metal revision 1 on it sets all four, bit 0 of both responses must stay 0,
++* AXI4-Lite responses are those that the bench expects of the layer set for
++  the accepted address and strobes, hold until taken and follow an accepted
++  access. Error responses are expected from metal revision 1 of the
++  one-engine tile and in every revision of the two-engine tile, that is where
++  ``METAL_REVISION`` is 1 or more or ``STATUS.ENGINES`` reads 2 at bring-up.
++  Without them every response is OKAY and ``lite_write`` draws the strobes at
++  random. With them it sets all four, bit 0 of both responses must stay 0,
 +  and a read answered SLVERR must return 0. Control outputs are never unknown
 +  after reset.
  
  Bound assertions
  ----------------
-@@ -342,6 +373,13 @@
+@@ -342,6 +377,13 @@
  Not tested
  ----------
  
-+* Whether an OKAY access of metal revision 1 keeps the handshake and cycle
-+  counts of the base layers. The interface document gives no count for a
++* Whether an OKAY access of a layer set with error responses keeps the
++  handshake and cycle counts of the base layers. The interface document gives no count for a
 +  write, so ``axil_errors`` judges only that a read after an error write is
 +  taken as after an OKAY write, and the timing of register reads.
 +* The response timing of an error write that waits through a core reset. The
@@ -195,8 +216,8 @@
  * The park and ``DONE`` costs, which the conflict run prints without
 --- /dev/null
 +++ b/tb/ppe_axil_error_tests.svh
-@@ -0,0 +1,599 @@
-+  // error responses of metal revision 1
+@@ -0,0 +1,613 @@
++  // error responses of the layer set
 +
 +  localparam bit [1:0] RESP_OKAY = 2'b00;
 +  localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -211,25 +232,39 @@
 +    return word >= a_code(0, 0) && word <= a_code(1023, 3);
 +  endfunction
 +
++  // The responses follow the layer set, not REVISION alone: metal revision 1
++  // of the one-engine tile answers SLVERR, and so does the two-engine tile in
++  // every revision. The engine count is the one read from STATUS at bring-up.
++  function automatic bit error_responses();
++    return METAL_REVISION >= 4'd1 || engines == 2;
++  endfunction
++
++  // STATUS.ENGINES against the engine count of the layer set
++  function automatic void check_engine_count(int value);
++    if (value != TILE_ENGINES) begin
++      error($sformatf("STATUS.ENGINES reads %0d, the layer set has %0d engines", value, TILE_ENGINES));
++    end
++  endfunction
++
 +  function automatic bit [1:0] write_response(bit [15:0] address, bit [3:0] strobe);
-+    if (METAL_REVISION == 0 || (defined_offset(address) && strobe == 4'hF)) return RESP_OKAY;
++    if (!error_responses() || (defined_offset(address) && strobe == 4'hF)) return RESP_OKAY;
 +    return RESP_SLVERR;
 +  endfunction
 +
 +  function automatic bit [1:0] read_response(bit [15:0] address);
-+    if (METAL_REVISION == 0 || defined_offset(address)) return RESP_OKAY;
++    if (!error_responses() || defined_offset(address)) return RESP_OKAY;
 +    return RESP_SLVERR;
 +  endfunction
 +
 +  // Writes from lite_write set every strobe once a partial write is an
-+  // error, and draw them at random in the base layers, which ignore them.
++  // error, and draw them at random in layers that ignore them.
 +  function automatic bit [3:0] master_strobe(bit [3:0] drawn);
-+    return (METAL_REVISION == 0) ? drawn : 4'hF;
++    return error_responses() ? 4'hF : drawn;
 +  endfunction
 +
 +  // response bits in every test
 +  always @(posedge lite_clk) begin
-+    if (METAL_REVISION != 0 && lite_checks_on && lite_q2) begin
++    if (error_responses() && lite_checks_on && lite_q2) begin
 +      if (s_axil_bresp[0] !== 1'b0) error($sformatf("bresp %b, bit 0 must stay 0", s_axil_bresp));
 +      if (s_axil_rresp[0] !== 1'b0) error($sformatf("rresp %b, bit 0 must stay 0", s_axil_rresp));
 +      if (s_axil_rvalid === 1'b1 && s_axil_rresp === RESP_SLVERR && s_axil_rdata !== '0) begin
@@ -580,7 +615,7 @@
 +    program_t forwarding;
 +    watchdog_limit = 60000;
 +    bring_up();
-+    if (METAL_REVISION == 0) error("no error responses are specified before metal revision 1");
++    if (!error_responses()) error("no error responses are specified for this layer set");
 +
 +    defined_edges = '{A_CTRL, A_STATUS, A_FEATURES, A_REVISION, A_CNT_RSP_DROP, A_HASH_SEED,
 +                      a_dispatch(0), a_dispatch(15), a_const(0), a_const(15), a_code(0, 0), a_code(1023, 3),
@@ -797,12 +832,15 @@
 +  endtask
 --- a/tb/ppe_tb_pkg.sv
 +++ b/tb/ppe_tb_pkg.sv
-@@ -81,7 +81,7 @@
+@@ -81,7 +81,10 @@
    localparam bit [15:0] A_HASH_SEED = 16'h0040;
  
    // metal revision that REVISION must read
 -  localparam logic [3:0] METAL_REVISION = 4'd0;
 +  localparam logic [3:0] METAL_REVISION = 4'd1;
++
++  // engine count that STATUS.ENGINES must read
++  localparam int TILE_ENGINES = 1;
  
    function automatic bit [15:0] a_dispatch(int k);
      return 16'h0100 + 16'(4 * k);
@@ -865,7 +903,23 @@
      s_axil_awvalid = (order != 2);
      s_axil_wvalid = (order != 1);
      address_done = 0;
-@@ -1160,6 +1170,7 @@
+@@ -1117,6 +1127,7 @@
+     reg_read(A_STATUS, data);
+     engines = int'(data[1:0]);
+     if (engines < 1 || engines > 3) error($sformatf("STATUS.ENGINES reads %0d", engines));
++    check_engine_count(engines);
+     if (engines < 1) engines = 1;
+     if (data[14:8] !== 7'd0) error($sformatf("STATUS reads %0d headers after reset", data[14:8]));
+     if (data[16] !== 1'b1) error("STATUS.QUIET is 0 right after the core reset");
+@@ -1146,6 +1157,7 @@
+     if (data[14:8] !== 7'd0) error($sformatf("STATUS reads %0d headers in the idle tile", data[14:8]));
+     if (!in_quiet() && data[16] !== 1'b0) error("STATUS.QUIET is 1 after the quiet period");
+     if (data[1:0] !== 2'(engines)) error($sformatf("STATUS.ENGINES changed to %0d", data[1:0]));
++    check_engine_count(int'(data[1:0]));
+     if (expected.size() != 0) error($sformatf("%0d headers never sent", expected.size()));
+     if (late.size() != 0) error($sformatf("header %0d sent, but its last lookup never requested", late[0].number));
+     if (errors == 0 && headers_out == 0 && test_name != "lite_reset") error("no header went through");
+@@ -1160,6 +1172,7 @@
    endtask
  
    `include "ppe_tile_tests.svh"
@@ -873,15 +927,15 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1176,13 +1187,25 @@
+@@ -1176,13 +1189,25 @@
        "uneven": test_uneven();
        "random": test_random();
        "conflict": test_conflict();
 -      "axil": test_axil();
 +      "axil": begin
 +        test_axil();
-+        // metal revisions go on with the error responses, from both resets
-+        if (METAL_REVISION != 0) begin
++        // layer sets with error responses go on with them, from both resets
++        if (error_responses()) begin
 +          wait_idle("before the error responses");
 +          @(negedge clk);
 +          answer_before_reset();

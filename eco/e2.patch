@@ -242,14 +242,41 @@
    parameter int QUIET_CYCLES = 512
  ) (
    input clk,
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -447,6 +447,20 @@
+   store or in the memory wrappers and the register file's read condition of
+   release 1.2 (``ppe_egress.sv``, ``ppe_regfile_64x64.sv``,
+   ``ppe_sram_256x128.sv``, ``ppe_sram_64x256.sv``).
++* The survivors of the two-engine tile's draw, base revision. The result-slot
++  read after dispatch survives as in the one-engine tile (``ppe_engine.sv``
++  line 252, here in engine 0). The control draw leaves the pick term of
++  ``start_packet`` inverted in thread 13 of engine 1 (``ppe_sched.sv`` line
++  372). The thread's program counter and flags are then loaded in every cycle
++  in which it waits for its next packet and is not picked, and kept through
++  the pick, instead of being loaded at the pick. A thread is picked at the
++  earliest one cycle after it is found ready, and it is found ready only
++  after the cycle in which its last packet ends, so it always waits a cycle
++  and both load the same dispatch class. They differ only when ``DISPATCH``
++  of that class is written in the cycle before the pick. The interface
++  document does not fix when a header reads ``DISPATCH`` (see above), so no
++  result at a port or register tells them apart, and the mutant is
++  equivalent under the specification. Its proof did not finish.
+ * With one engine, the cycle in which the second beat of the header that
+   takes the engine's last free window is passed to the engine. Both beats
+   are taken at the port and counted either way, and the ingress can take no
 --- a/tb/ppe_tb_pkg.sv
 +++ b/tb/ppe_tb_pkg.sv
-@@ -81,7 +81,7 @@
+@@ -81,10 +81,10 @@
    localparam bit [15:0] A_HASH_SEED = 16'h0040;
  
    // metal revision that REVISION must read
 -  localparam logic [3:0] METAL_REVISION = 4'd1;
 +  localparam logic [3:0] METAL_REVISION = 4'd0;
+ 
+   // engine count that STATUS.ENGINES must read
+-  localparam int TILE_ENGINES = 1;
++  localparam int TILE_ENGINES = 2;
  
    function automatic bit [15:0] a_dispatch(int k);
      return 16'h0100 + 16'(4 * k);
