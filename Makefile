@@ -233,7 +233,8 @@ revision-signoff:
 	test $$digest -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
 # every configuration in turn, each judged whatever the ones before gave
-SIGNOFF_TARGETS := base-signoff hash-signoff metal-signoff hash-metal-signoff e2-signoff e2-hash-signoff
+# the derivative first, as the newest release
+SIGNOFF_TARGETS := e2-signoff e2-hash-signoff base-signoff hash-signoff metal-signoff hash-metal-signoff
 .PHONY: revision-signoff base-signoff hash-signoff
 base-signoff:
 	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_base.txt revision-signoff
@@ -446,6 +447,13 @@ e2-hash-src: $(E2_HASH_BUILD)/src/applied
 # such as e2-global_place or e2-hash-signoff
 E2_ENGINES = $$(sed -n 's/^ *parameter int ENGINES = \([0-9]\).*/\1/p' $(1)/src/rtl/ppe_tile.sv)
 E2_RTL = $$(export LC_ALL=C; echo $(1)/src/rtl/*.sv)
+# whole sign-off of each revision, as for the one-engine tile
+e2-signoff:
+	$(MAKE) --no-print-directory e2-revision-signoff
+
+e2-hash-signoff:
+	$(MAKE) --no-print-directory e2-hash-revision-signoff
+
 e2-hash-%: e2-hash-src
 	$(MAKE) --no-print-directory FLOW_BUILD=$(E2_HASH_BUILD) FLOW_DIR=$(E2_HASH_BUILD)/src/flow \
 	  ENGINES=$(call E2_ENGINES,$(E2_HASH_BUILD)) RTL_FILES="$(call E2_RTL,$(E2_HASH_BUILD))" \

@@ -550,8 +550,10 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        synthesized with one engine, and a change of that file made every
        one-engine target two-engine.
      - The forced value is read from the copy's ``ppe_tile.sv``.
-     - ``make e2-synth`` (13 macros, 74,674 cells) and the equivalence of the
-       derivative's placed netlist: @@D3_RESULT@@
+     - ``make e2-synth`` (13 macros, 74,674 cells, 76,083 with the register
+       slices) and the equivalence of the derivative's placed netlist: proved
+       for both revisions (``make e2-equivalence`` and
+       ``e2-hash-equivalence``, 13 boxes compared at their pins).
    * - D4
      - minor
      - The crossings were those of the one-engine layout. With the egress
@@ -560,9 +562,14 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        header windows and the egress banks to the output stage by the east
        pins.
      - The crossings are restated from the derivative's floorplan, each
-       through a register slice at mid-span. Plan, Crossings and register
-       slices.
-     - Placed slack and length of each crossing: @@D4_RESULT@@
+       through a register slice. Held at mid-span, the slices overflowed the
+       strips round the bank column, so they stand where the placer puts
+       them. Plan, Crossings and register slices.
+     - Placed slack and length of each crossing (``make e2-stage-slack``):
+       +587.9 ps over 256.7 um to the ingress slice and +260.0 ps over
+       171.5 um from it to engine 1's window memory; +715.9 ps over 175.3 um
+       from the egress banks to the egress slice and +483.7 ps over 102.5 um
+       from it to the output stage.
    * - D5
      - minor
      - "Close in one cycle" merged X and F1, although the target is
@@ -570,9 +577,9 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        one engine X alone arrived at 1,030 ps against 1,111 ps.
      - X and F1 are read as separate stages of each engine (``make
        e2-stage-slack``).
-     - Placed X slack of +99.6 ps (engine 0) and +79.2 ps (engine 1), F1
-       slack of +473.0 ps and +365.9 ps, at SS on the fenced placement
-       (``build/e2/place/stage_slack.log``).
+     - Placed X slack of +82.1 ps (engine 0) and +93.4 ps (engine 1), F1
+       slack of +513.8 ps and +437.6 ps, at SS on the release floorplan's
+       placement (``make e2-stage-slack``).
    * - D6
      - minor
      - The planned trunk through the bank column added about 50 ps of
@@ -589,15 +596,20 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
      - The outline is sized with release 1.3's growth from the scan netlist
        to the routed cells (about 1.21 times), and the die area is locked
        after both revisions have routed.
-     - ``scripts/utilization.py`` on both revisions' routed layouts:
-       @@D7_RESULT@@
+     - ``scripts/utilization.py`` on both revisions' routed layouts: 44.7%
+       (base) and 45.3% (flow-hash) in the 672-row outline. The first outline
+       (664 rows, sized before the slices) routed the base at 46.0%, over
+       the bound.
    * - D8
      - minor
      - The base-layer digest cannot show a one-engine layout unchanged when
        only its routing moved.
      - A digest of each one-engine release's whole final DEF, checked by the
        four one-engine sign-off targets.
-     - The digest seen to fail on a changed routing setting: @@D8_RESULT@@
+     - The digest seen to fail on a changed routing setting: it failed on a
+       rebuild with the M2 reserve at global route raised from 0.20 to 0.25,
+       and it passed on clean rebuilds of all four one-engine release
+       databases (Whole-DEF digests record).
    * - D9
      - minor
      - Hold targets taken from the hold-cell reading could lower the 15 ps
