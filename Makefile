@@ -499,8 +499,9 @@ $(FINAL)_readme.png: $(FINAL).def $(FLOW_DIR)/readme_picture.tcl $(FLOW_DIR)/set
 	  openroad -no_init -gui -exit $(FLOW_DIR)/readme_picture.tcl > $(@D)/readme_picture.log 2>&1
 	test -s $@
 
+README_PICTURE_FILE ?= doc/ppe_tile.png
 readme-picture: $(FINAL)_readme.png
-	convert $< -scale $(README_PICTURE_WIDTH)x -colors 64 doc/ppe_tile.png
+	convert $< -scale $(README_PICTURE_WIDTH)x -colors 64 $(README_PICTURE_FILE)
 
 # the bench with the bound assertions in Verilator: every run at the default
 # engine count, and four runs each at two and three engines

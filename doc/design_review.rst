@@ -530,7 +530,12 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        derivative's sources are copies. Interface document, Error responses.
      - ``+test=axil``, ``+test=core_reset`` and ``+test=lite_reset`` on both
        derivative revisions with the SLVERR checks live and ``REVISION`` 0,
-       and the one-engine metal patch's CI steps unchanged: @@D1_RESULT@@
+       and the one-engine metal patch's CI steps unchanged: the derivative's
+       bench passes every run on both revisions with ``REVISION`` 0 and the
+       SLVERR checks live (``--only design,bench,goals``), and the metal
+       revision's bench passes (``signoff/ppe_tile_metal.toml --only
+       design,bench``). The bench also holds the engine count of its layer
+       set and fails on one-engine RTL in the derivative's copy.
    * - D2
      - serious
      - ``FEATURES`` holds bit 0 (``HASH``) alone, and the axil run expects
@@ -542,7 +547,9 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        parameter) already reads 2.
      - ``+test=axil`` on both derivative revisions, with ``STATUS.ENGINES``
        2 and ``FEATURES`` exactly 0 or 1, and the flow-hash copy patched
-       without fuzz: @@D2_RESULT@@
+       without fuzz: both revisions read ``STATUS.ENGINES`` 2 and
+       ``FEATURES`` 0 and 1, and ``eco/hash.patch`` applies with ``-F0`` on
+       the derivative's copy.
    * - D3
      - minor
      - make forced ``ENGINES`` on synthesis and on the equivalence reference
@@ -626,7 +633,7 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        ``signoff/ppe_tile_e2.limits.toml``, with the response allowances left
        out.
      - ``signoff run --only lock,design,bench`` on both derivative
-       configurations: @@D10_RESULT@@
+       configurations: lock, design and bench pass on both.
    * - D11
      - minor
      - CI checked nothing of the derivative.
