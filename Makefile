@@ -472,6 +472,10 @@ PIN_ORDER_HASH ?= $(HASH_BUILD)/views/ppe_tile.pins.csv
 pin-order-check:
 	$(PYTHON_EXE) scripts/pin_order_check.py $(PIN_ORDER_BASE) $(PIN_ORDER_HASH)
 
+.PHONY: e2-pin-order-check
+e2-pin-order-check:
+	$(PYTHON_EXE) scripts/pin_order_check.py $(E2_BUILD)/views/ppe_tile.pins.csv $(E2_HASH_BUILD)/views/ppe_tile.pins.csv
+
 # standard-cell area by unit and class, of the synthesized and the routed netlist
 .PHONY: area-inventory
 area-inventory:
