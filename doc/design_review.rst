@@ -595,7 +595,10 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
      - The plan states the insertion expected from the tree's depth, and a
        trunk is used only where a trial on the derivative favours it.
      - The project's clock check at SS on the derivative's extracted
-       parasitics: @@D6_RESULT@@
+       parasitics: 74.4 ps skew and 385.3 ps insertion (base), 72.6 ps and
+       404.6 ps (flow-hash) with the one-engine tree settings, against 40 and
+       300 ps. No trunk trial was run, so the targets stay open
+       (``signoff/pending``).
    * - D7
      - minor
      - The one-engine sizing gave 46.0% planned and 51.1% routed at release
@@ -622,7 +625,8 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
      - Hold targets taken from the hold-cell reading could lower the 15 ps
        floor that row E4 set for metal-only changes.
      - The floor may rise and never falls. Plan, Two-engine derivative.
-     - Hold at FF in sign-off on both revisions: @@D9_RESULT@@
+     - Hold at FF in sign-off on both revisions: +19.6 ps (base) and +16.3
+       ps (flow-hash), over the 15 ps floor, with the margin raised to 25 ps.
    * - D10
      - minor
      - A flow-hash configuration named after its file makes the lock check
@@ -639,4 +643,5 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
      - CI checked nothing of the derivative.
      - CI runs the derivative's structure and bench checks within its time
        limit.
-     - CI run time with those steps: @@D11_RESULT@@
+     - CI run time with those steps: 16 of 16 steps passed in about 24
+       minutes, run at low priority beside a sign-off run (commit 1ea3aa1).

@@ -853,24 +853,25 @@ responses). The tile does not fit the one-engine tile's slot of the array.
    * - top module and parameters
      - ``ppe_tile``, ``ENGINES`` = 2, ``QUIET_CYCLES`` = 512
    * - die
-     - 290.304 x 181.440 um (1.6:1, 52,672.8 um2), origin at the south-west
+     - 293.760 x 183.600 um (1.6:1, 53,934.3 um2), origin at the south-west
        corner
    * - core
-     - 288.144 x 179.280 um, 1.08 um inside the die on each side
+     - 291.600 x 181.440 um, 1.08 um inside the die on each side
    * - macros
      - 4 fakeram_256x128, 8 fakeram7_64x256, 1 fakeregfile_64x64
    * - throughput
-     - one packet per 16 cycles or less, @@E2_CPP@@ measured (base) and
-       @@E2_HASH_CPP@@ (flow-hash) on the bench's forwarding program
+     - one packet per 16 cycles or less, 14.08 cycles measured in both
+       revisions on the bench's forwarding program
    * - views
      - ``build/e2/views/`` (base) and ``build/e2_hash/views/`` (flow-hash),
        with the file names of the one-engine views
 
 The die and core are those of the derivative's floorplan log
 (``build/e2/floorplan/floorplan.log``), and the die area goes into the tile's
-locked limits once both revisions have routed in it (@@E2_DIE_AREA@@). The
-instruction banks stand in a column in the middle of the die with the egress
-banks under them (x 104.22 to 186.10 um), each engine's three memories stand
+locked limits once both revisions have routed in it; both have, in the
+release E2-1.0 runs. The instruction banks stand in a column in the middle of
+the die with the egress banks under them (x 101.628 to 183.508 um), each
+engine's three memories stand
 against its own side, and the descriptor store stands east of the column. The
 Merlon-PPE plan, section Two-engine derivative, gives the floorplan.
 
@@ -897,19 +898,19 @@ the one-engine tile's.
      - pins
    * - west, south to north
      - M4
-     - y 1.08 to 180.36, the core height
+     - y 1.08 to 182.52, the core height
      - 323
    * - east, south to north
      - M4
-     - y 1.08 to 180.36, the core height
+     - y 1.08 to 182.52, the core height
      - 323
    * - north, west to east
      - M5
-     - x 104.22 to 186.10, over the bank column
+     - x 101.628 to 183.508, over the bank column
      - 299
    * - south, west to east
      - M5
-     - x 72.576 to 217.728, the middle half of the die
+     - x 73.44 to 220.32, the middle half of the die
      - 152
 
 The pin order file of each release run (``views/ppe_tile.pins.csv``) gives
@@ -932,59 +933,63 @@ The figures below are from the release E2-1.0 runs (``make e2-signoff`` and
      - flow-hash, release run
    * - synthesized cells
      - setting 96,000, at most 144,000
-     - @@E2_CELLS@@
-     - @@E2_HASH_CELLS@@
+     - 76,070
+     - 77,604
    * - routed standard cells, spares included
      -
-     - @@E2_ROUTED_CELLS@@
-     - @@E2_HASH_ROUTED_CELLS@@
+     - 105,119
+     - 104,905
    * - spare cells
      - the plan's rule, about 2% of the cell area
-     - @@E2_SPARES@@
-     - @@E2_HASH_SPARES@@
+     - 2,033, 221.9 um2, 1.45%
+     - 2,033, 221.9 um2, 1.43%
    * - hold cells
      -
-     - @@E2_HOLD_CELLS@@
-     - @@E2_HASH_HOLD_CELLS@@
+     - 14,255
+     - 12,971
    * - standard-cell utilization, routed
      - at most 46.0% (base), at most 52.0% (flow-hash)
-     - @@E2_UTILIZATION@@
-     - @@E2_HASH_UTILIZATION@@
+     - 44.7%
+     - 45.3%
    * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - @@E2_ARRIVALS_CLK@@
-     - @@E2_HASH_ARRIVALS_CLK@@
+     - 327.3, 243.3, 196.0 ps
+     - 348.7, 258.7, 207.7 ps
    * - mean register arrival of ``lite_clk`` at SS, TT, FF
      -
-     - @@E2_ARRIVALS_LITE@@
-     - @@E2_HASH_ARRIVALS_LITE@@
+     - 343.2, 244.6, 188.4 ps
+     - 350.7, 249.4, 190.8 ps
    * - latest register arrival of ``clk`` at SS
      - 300 ps (the plan's)
-     - @@E2_INSERTION_SS@@
-     - @@E2_HASH_INSERTION_SS@@
+     - 385.3 ps
+     - 404.6 ps
    * - register skew of ``clk`` at SS
      - 40 ps (the plan's)
-     - @@E2_SKEW_SS@@
-     - @@E2_HASH_SKEW_SS@@
+     - 74.4 ps
+     - 72.6 ps
    * - setup slack at SS, every mode
      - no negative slack
-     - @@E2_SETUP_SS@@
-     - @@E2_HASH_SETUP_SS@@
+     - +76.6 ps
+     - +72.6 ps
    * - hold slack at FF, every mode
      - at least 15 ps (the plan's floor)
-     - @@E2_HOLD_FF@@
-     - @@E2_HASH_HOLD_FF@@
+     - +19.6 ps
+     - +16.3 ps
    * - static IR drop, worst rail
      - 3%
-     - @@E2_DROP@@
-     - @@E2_HASH_DROP@@
+     - 0.85% (``VSS``)
+     - 0.85% (``VSS``)
    * - power on the bench workload (estimate)
      -
-     - @@E2_POWER@@
-     - @@E2_HASH_POWER@@
+     - 62.22 mW
+     - 62.77 mW
 
 The tile's own crossing slacks between ``clk`` and ``lite_clk`` set how far
-the chip may let ``lite_clk`` lag (@@E2_LITE_LAG@@) or lead
-(@@E2_LITE_LEAD@@) ``clk`` at the tile's pins. The budgets of section Port
+the chip may let ``lite_clk`` lag (up to 34.7 ps) or lead
+(up to 50.3 ps) ``clk`` at the tile's pins. The budgets of section Port
 budgets apply unchanged. The macros have typical views only, so power, drop
-and every model figure that rests on a macro are estimates. @@E2_SIGNOFF@@
+and every model figure that rests on a macro are estimates. The lag and lead
+limits are the worst of both revisions' views at every corner, from
+``scripts/lite_crossings.py`` (flow-hash, FF). Both revisions pass the whole
+sign-off; the register skew and insertion targets stay open, as in the
+one-engine tile.

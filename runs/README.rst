@@ -242,3 +242,42 @@ over the core less the macros.
      - 0 judged
      - 42.6%, 44.1%
      - `Metal revision 1 sign-off <release_1_3_m1.rst>`_
+   * - hold cells by class
+     - release 1.2 and 1.3 final netlists, both revisions, hold cells by
+       endpoint class and by stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hold cells by class and stage <hold_cells.rst>`_
+   * - whole-DEF digests
+     - one-engine releases rebuilt from a clean checkout, and a changed
+       routing setting
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Whole-DEF digests of the one-engine releases <release_def_digest.rst>`_
+   * - derivative floorplan
+     - two-engine derivative, twelve runs to detailed route: fences, egress
+       banks, slices, outline
+     - +45.3 (global route, run 12)
+     - n/a
+     - +20.5 (FF, run 12)
+     - 7,527 (run 1) to 56 edges
+     - 0 router violations
+     - 44.7%
+     - `Derivative floorplan and first routes <e2_floorplan.rst>`_
+   * - release E2-1.0
+     - both derivative revisions from a clean checkout, ``SIGNOFF PASS``
+     - +76.6 (base), +72.6 (flow-hash)
+     - 0
+     - +19.6, +16.3 (FF)
+     - 56 edges one or two tracks over (base)
+     - 0 judged
+     - 44.7%, 45.3%
+     - `Release E2-1.0 sign-off <release_e2_1_0.rst>`_
