@@ -1071,6 +1071,23 @@ package ppe_programs_pkg;
     return p;
   endfunction
 
+  // Every bundle rewrites a window word from a constant and parks on WAIT.
+  // No other slot reads the window or a register, so the beat of the word
+  // alone holds the bundle in D while it reloads after the switch.
+  function automatic program_t beat_rewrite_program();
+    program_t p;
+    bundle_t b;
+    int words[12] = '{15, 3, 8, 12, 0, 9, 7, 13, 4, 10, 1, 14};
+    bit [3:0] masks[4] = '{4'b1111, 4'b0110, 4'b1111, 4'b1001};
+    for (int i = 0; i < 12; i++) begin
+      b = '0;
+      b = rewrite(b, masks[i % 4], words[i], c(i % 10));
+      b = (i == 11) ? done(b) : wait_all(b);
+      p.push_back(b);
+    end
+    return p;
+  endfunction
+
   // Registers in all four context words, r24 to r31 last, then a segment of
   // two bundles whose first writes r24 without reading word 3. A thread that
   // resumes after another thread's short segment finds word 3 still loading.

@@ -1109,6 +1109,13 @@
     wait_idle("after the third burst");
     for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 12]);
 
+    // rewrites from constants in the first bundle after every switch
+    load_program(800, beat_rewrite_program());
+    for (int k = 0; k < 16; k++) set_dispatch(k, (k < 12) ? 800 : bases[k % 12]);
+    for (int i = 0; i < 80; i++) send_random(rng_test.range(0, 15));
+    wait_idle("after the rewrite burst");
+    for (int k = 0; k < 16; k++) set_dispatch(k, bases[k % 12]);
+
     // short segments of other threads ahead of threads resuming with word 3 still loading
     for (int k = 0; k < 16; k++) set_dispatch(k, (k < 10) ? 700 : bases[k % 12]);
     for (int i = 0; i < 80; i++) send_random(rng_test.range(0, 15));
