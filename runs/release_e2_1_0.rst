@@ -185,7 +185,10 @@ again and gave::
 
 with recorded figures equal to release 1.3's rows of ``runs/signoff.csv``.
 ``make metal-signoff`` followed at commit be09bee, whose metal stage rebuilt
-release 1.3-M1's base DEF exactly (base layers and whole DEF both pass).
+release 1.3-M1's base DEF exactly (base layers and whole DEF both pass), and
+gave ``SIGNOFF PASS ppe_tile-metal: 28 passed``. ``make hash-metal-signoff``
+was not run in this release; its metal stage had rebuilt release 1.3-M1's
+flow-hash DEF exactly in the same checkout.
 ``make signoff`` was not run in one piece: its six whole sign-off runs take
 about three and a half hours on this machine.
 
