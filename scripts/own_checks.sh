@@ -49,6 +49,7 @@ rejects() {
 }
 
 rejects pin_order_edited python3 scripts/pin_order_check.py tests/cases/pin_order/good.pins.csv tests/cases/pin_order/bad.pins.csv
+rejects slot_moved_pin python3 scripts/slot_check.py --def tests/cases/slot/moved_pin.def --check tests/cases/slot/slot.csv
 rejects utilization_over python3 scripts/utilization.py --def tests/cases/utilization_over/utilization_case.def \
   --settings $settings --revision $revision
 
