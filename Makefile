@@ -13,6 +13,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/e2.mk
 
 .PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow readme-picture
 .DELETE_ON_ERROR:
@@ -28,7 +29,8 @@ define stamp
 endef
 FORCE:
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FUNC_SDC) tools/tools.mk \
+  $(wildcard $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/clock_tree_options.tcl)
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
@@ -61,7 +63,7 @@ scan: $(FLOW_BUILD)/scan/ppe_tile.def
 
 # global placement and scan stitch
 $(FLOW_BUILD)/global_place/inputs.sha: $(FLOW_BUILD)/scan/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/scan/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $(wildcard $(FLOW_DIR)/scan_stitch.tcl),)
+	$(call stamp,$(FLOW_BUILD)/scan/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $(wildcard $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/engine_regions.tcl),)
 
 $(FLOW_BUILD)/global_place/ppe_tile.def: $(FLOW_BUILD)/global_place/inputs.sha
 	$(call run_layout,$(FLOW_DIR)/global_place.tcl,$(@D)/global_place.log)
@@ -69,8 +71,10 @@ $(FLOW_BUILD)/global_place/ppe_tile.def: $(FLOW_BUILD)/global_place/inputs.sha
 global_place: $(FLOW_BUILD)/global_place/ppe_tile.def
 
 # repair, detailed placement and timing
+# only the derivative's copied flow holds lite_spares.tcl, so the one-engine
+# stamp stays as it was
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/global_place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/global_place/ppe_tile.def $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(wildcard $(FLOW_DIR)/lite_spares.tcl) $(FLOW_DIR)/timing.tcl,)
 
 $(FLOW_BUILD)/place/ppe_tile.def: $(FLOW_BUILD)/place/inputs.sha
 	$(call run_layout,$(FLOW_DIR)/detail_place.tcl,$(@D)/detail_place.log)
@@ -80,7 +84,7 @@ place: $(FLOW_BUILD)/place/ppe_tile.def
 # clock tree, memory clocks, lite_clk balance, scan chains by leaf net and
 # repair at both corners
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/corner_timing.tcl,)
+	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/corner_timing.tcl $(wildcard $(FLOW_DIR)/gate_split.tcl),)
 
 $(FLOW_BUILD)/cts/ppe_tile.def: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_layout,$(FLOW_DIR)/cts.tcl,$(@D)/cts.log)
@@ -187,6 +191,14 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence/inputs.sha
 
 equivalence: $(FLOW_BUILD)/equivalence.pass
 
+# equivalence of the netlist after the clock tree, whose gates may be split
+$(FLOW_BUILD)/cts/ppe_tile.v: $(FLOW_BUILD)/cts/ppe_tile.def scripts/write_netlist.tcl
+	$(call run_layout,scripts/write_netlist.tcl,$(@D)/write_netlist.log,NETLIST_STAGE=cts)
+
+.PHONY: cts-equivalence
+cts-equivalence: $(FLOW_BUILD)/cts/ppe_tile.v
+	$(call run_tree_equivalence,$(FLOW_BUILD)/cts/ppe_tile.v,$(FLOW_BUILD)/synth/rtl.f)
+
 flow-ci: global_place equivalence
 
 # checks of every landing
@@ -223,14 +235,18 @@ REVISION ?= base
 RELEASE_DEF ?=
 release_def_check = $(if $(RELEASE_DEF),$(PYTHON_EXE) scripts/base_layers.py --whole --def $(FINAL).def \
   --check $(RELEASE_DEF); digest=$$?;,digest=0;)
+# a committed slot, the die and pin order of a release, holds a later
+# build to the same place in the chip's array
+SLOT ?=
+slot_check = $(if $(SLOT),$(PYTHON_EXE) scripts/slot_check.py --def $(FINAL).def --check $(SLOT); slot=$$?;,slot=0;)
 revision-signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views $(SIGNOFF_PICTURE)
-	$(release_def_check) \
+	$(release_def_check) $(slot_check) \
 	scripts/own_checks.sh $(FLOW_BUILD) $(REVISION) $(FLOW_DIR)/settings.tcl; own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
-	test $$digest -eq 0 && test $$own -eq 0 && test $$status -eq 0
+	test $$digest -eq 0 && test $$slot -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
 # every configuration in turn, each judged whatever the ones before gave
 # the derivative first, as the newest release
@@ -403,9 +419,11 @@ E2_PATCH := eco/e2.patch
 E2_SETTINGS := flow/e2/settings.tcl
 E2_FLOW_PATCH := flow/e2/flow.patch
 E2_FLOW_SCRIPTS := $(sort $(wildcard flow/e2/*.tcl))
+# the clock tree builder's own options, which name the layout tool's
+E2_TOOL_OPTIONS := tools/clock_tree_options.tcl
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) $(E2_FLOW_PATCH) $(E2_FLOW_SCRIPTS) \
-  $(sort $(wildcard constraints/*.sdc))
+  $(E2_TOOL_OPTIONS) $(sort $(wildcard constraints/*.sdc))
 E2_BUILD := build/e2
 E2_HASH_BUILD := build/e2_hash
 
@@ -422,7 +440,7 @@ define e2_copy
 	cp $(BASE_RTL) $(1)/rtl/
 	cp $(TB_FILES) $(1)/tb/
 	cp $(FLOW_SCRIPTS) $(1)/flow/
-	cp $(filter-out $(E2_SETTINGS),$(E2_FLOW_SCRIPTS)) $(1)/flow/
+	cp $(filter-out $(E2_SETTINGS),$(E2_FLOW_SCRIPTS)) $(E2_TOOL_OPTIONS) $(1)/flow/
 	cp $(sort $(wildcard constraints/*.sdc)) $(1)/constraints/
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(METAL_PATCH)
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_PATCH)
@@ -449,7 +467,7 @@ E2_ENGINES = $$(sed -n 's/^ *parameter int ENGINES = \([0-9]\).*/\1/p' $(1)/src/
 E2_RTL = $$(export LC_ALL=C; echo $(1)/src/rtl/*.sv)
 # whole sign-off of each revision, as for the one-engine tile
 e2-signoff:
-	$(MAKE) --no-print-directory e2-revision-signoff
+	$(MAKE) --no-print-directory SLOT=eco/e2_1_0_slot.csv e2-revision-signoff
 
 e2-hash-signoff:
 	$(MAKE) --no-print-directory e2-hash-revision-signoff
@@ -471,6 +489,14 @@ PIN_ORDER_HASH ?= $(HASH_BUILD)/views/ppe_tile.pins.csv
 .PHONY: pin-order-check
 pin-order-check:
 	$(PYTHON_EXE) scripts/pin_order_check.py $(PIN_ORDER_BASE) $(PIN_ORDER_HASH)
+
+# release E2-1.0, rebuilt from its own commit at eight threads (README),
+# against the digests of its final DEFs
+E2_1_0_BUILD ?= build
+.PHONY: e2-release-1.0-check
+e2-release-1.0-check:
+	$(PYTHON_EXE) scripts/base_layers.py --whole --def $(E2_1_0_BUILD)/e2/final/ppe_tile.def --check eco/e2_1_0_def_base.txt
+	$(PYTHON_EXE) scripts/base_layers.py --whole --def $(E2_1_0_BUILD)/e2_hash/final/ppe_tile.def --check eco/e2_1_0_def_hash.txt
 
 .PHONY: e2-pin-order-check
 e2-pin-order-check:

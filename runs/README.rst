@@ -281,3 +281,12 @@ over the core less the macros.
      - 0 judged
      - 44.7%, 45.3%
      - `Release E2-1.0 sign-off <release_e2_1_0.rst>`_
+   * - derivative lite_clk spares
+     - clock tree, both revisions, ``lite_clk`` spare flops by the logic
+     - +21.5 (base), +5.7 (flow-hash)
+     - 0
+     - +24.8, +24.6 (FF)
+     - not routed
+     - not run
+     - 44.1%, 44.8%
+     - `Spare lite_clk flops in the derivative <e2_lite_spares.rst>`_
