@@ -78,3 +78,9 @@ max = 2
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 16.0
+
+# outline sized by the plan's rule and routed in both revisions at release
+# E2-1.0: die 293.760 x 183.600 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 53934.4
