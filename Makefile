@@ -13,7 +13,6 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
 include tools/eco.mk
-include tools/e2.mk
 
 .PHONY: all synth floorplan scan global_place place cts global_route detail_route final gds views eco flow-ci ci equivalence picture model signoff cell-counts clean-flow readme-picture
 .DELETE_ON_ERROR:
@@ -30,7 +29,7 @@ endef
 FORCE:
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FUNC_SDC) tools/tools.mk \
-  $(wildcard $(FLOW_DIR)/hold_repair.tcl $(FLOW_DIR)/clock_tree_options.tcl)
+  $(wildcard $(FLOW_DIR)/hold_repair.tcl)
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
@@ -84,7 +83,7 @@ place: $(FLOW_BUILD)/place/ppe_tile.def
 # clock tree, memory clocks, lite_clk balance, scan chains by leaf net and
 # repair at both corners
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/ppe_tile.def FORCE
-	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/corner_timing.tcl $(wildcard $(FLOW_DIR)/gate_split.tcl),)
+	$(call stamp,$(FLOW_BUILD)/place/ppe_tile.def $(FLOW_BUILD)/place/scan_chains.txt $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/corner_timing.tcl,)
 
 $(FLOW_BUILD)/cts/ppe_tile.def: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_layout,$(FLOW_DIR)/cts.tcl,$(@D)/cts.log)
@@ -190,14 +189,6 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence/inputs.sha
 	touch $@
 
 equivalence: $(FLOW_BUILD)/equivalence.pass
-
-# equivalence of the netlist after the clock tree, whose gates may be split
-$(FLOW_BUILD)/cts/ppe_tile.v: $(FLOW_BUILD)/cts/ppe_tile.def scripts/write_netlist.tcl
-	$(call run_layout,scripts/write_netlist.tcl,$(@D)/write_netlist.log,NETLIST_STAGE=cts)
-
-.PHONY: cts-equivalence
-cts-equivalence: $(FLOW_BUILD)/cts/ppe_tile.v
-	$(call run_tree_equivalence,$(FLOW_BUILD)/cts/ppe_tile.v,$(FLOW_BUILD)/synth/rtl.f)
 
 flow-ci: global_place equivalence
 
@@ -419,11 +410,9 @@ E2_PATCH := eco/e2.patch
 E2_SETTINGS := flow/e2/settings.tcl
 E2_FLOW_PATCH := flow/e2/flow.patch
 E2_FLOW_SCRIPTS := $(sort $(wildcard flow/e2/*.tcl))
-# the clock tree builder's own options, which name the layout tool's
-E2_TOOL_OPTIONS := tools/clock_tree_options.tcl
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 E2_SOURCES := $(BASE_RTL) $(TB_FILES) $(METAL_PATCH) $(E2_PATCH) $(FLOW_SCRIPTS) $(E2_SETTINGS) $(E2_FLOW_PATCH) $(E2_FLOW_SCRIPTS) \
-  $(E2_TOOL_OPTIONS) $(sort $(wildcard constraints/*.sdc))
+  $(sort $(wildcard constraints/*.sdc))
 E2_BUILD := build/e2
 E2_HASH_BUILD := build/e2_hash
 
@@ -440,7 +429,7 @@ define e2_copy
 	cp $(BASE_RTL) $(1)/rtl/
 	cp $(TB_FILES) $(1)/tb/
 	cp $(FLOW_SCRIPTS) $(1)/flow/
-	cp $(filter-out $(E2_SETTINGS),$(E2_FLOW_SCRIPTS)) $(E2_TOOL_OPTIONS) $(1)/flow/
+	cp $(filter-out $(E2_SETTINGS),$(E2_FLOW_SCRIPTS)) $(1)/flow/
 	cp $(sort $(wildcard constraints/*.sdc)) $(1)/constraints/
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(METAL_PATCH)
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(1) < $(E2_PATCH)

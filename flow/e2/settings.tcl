@@ -23,19 +23,20 @@ set engine_channel_east {u_ifetch.g_bank\[2\].u_bank.u_macro}
 
 # timing repair after the tree and on routes
 # Each class of hold endpoint is padded to the floor and the most FF hold
-# that routing took from the class's endpoints within 5 ps of its margin,
-# from the repair's own view at global route to the final parasitics, in
-# either revision (runs/e2_hold.rst). Hops between leaf nets lose the most,
-# since the two leaves' arrivals move apart when routed. Endpoints of no
-# class here keep hold_margin.
+# that routing took from the class's worst endpoint, between the repair's own
+# view at global route and the final parasitics, in either revision
+# (runs/e2_hold.rst). Hops between leaf nets and paths across branches lose
+# the most, since two branches' arrivals move apart when routed, and memory
+# inputs and output ports behind long wires next. Endpoints of no class here
+# keep hold_margin.
 set hold_margin 25
 set hold_class_margins {
   "scan within leaf" 20
   "scan between leaves" 31
   "register to register" 26
-  "macro input" 18
-  "port input" 21
-  "port output" 16
+  "macro input" 29
+  "port input" 28
+  "port output" 33
 }
 source [file join $project flow hold_repair.tcl]
 
@@ -56,16 +57,3 @@ set column_shift 4.32
 # into registers by the output stage with over 400 ps to spare, so they are
 # clocked with the mean register rather than ahead of it
 set memory_clock_leads {u_egress.g_bank* 0}
-
-# clock tree
-# the leaves aim at a slower slew (tools/clock_tree_options.tcl) and drive up
-# to 64 registers, and gates whose registers straddle the bank column are
-# split, which took 8 ps of insertion and 2,600 hold cells off the first
-# route (Two-engine derivative, clock tree)
-set clock_sink_cluster 64
-set column_pattern {u_ifetch.g_bank}
-set gate_split_enable_slack 250
-set clock_tree_options {}
-if {[file exists [file join $project flow clock_tree_options.tcl]]} {
-  source [file join $project flow clock_tree_options.tcl]
-}
