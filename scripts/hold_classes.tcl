@@ -1,5 +1,5 @@
 # hold cells of a layout by the endpoint they serve and the stage that added them
-# usage: HOLD_DESIGN=stage.odb FLOW_BUILD=build/flow $PNR scripts/hold_classes.tcl
+# usage: HOLD_DESIGN=stage.odb FLOW_BUILD=build/flow [HOLD_LIST=cells.csv] $PNR scripts/hold_classes.tcl
 # The stage comes from the hold cell names in the place, cts, global_route and
 # detail_route DEFs of FLOW_BUILD, and a stage without its DEF is not read.
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -170,6 +170,17 @@ set counts [dict create]
 set units [dict create]
 set total 0
 set other_delay_cells [dict create]
+
+# one cell,class,stage row for each hold cell, where HOLD_LIST names a file
+set list_stream ""
+if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
+  if {[catch {open $::env(HOLD_LIST) w} list_stream]} {
+    puts "FAIL hold: cannot write $::env(HOLD_LIST) ($list_stream)"
+    exit 2
+  }
+  puts $list_stream "cell,class,stage"
+}
+
 foreach inst [$block getInsts] {
   if {![is_hold_cell $inst]} {
     if {[regexp {^HB} [[$inst getMaster] getName]]} {
@@ -183,11 +194,13 @@ foreach inst [$block getInsts] {
   set class [class_of $cell_ends $cell_sources]
   set stage [stage_of [$inst getName]]
   dict incr counts [list $class $stage]
+  if {$list_stream ne ""} { puts $list_stream "[$inst getName],$class,$stage" }
   dict incr counts [list $class all]
   dict incr counts [list all $stage]
   set unit [expr {[llength $cell_ends] ? [unit_of [lindex $cell_ends 0 2]] : "none"}]
   dict incr units [list $class $unit]
 }
+if {$list_stream ne ""} { close $list_stream }
 if {!$total} {
   puts "FAIL hold: no hold cell (hold<N>) in $design_file"
   exit 1
