@@ -15,6 +15,46 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]\.$]+)\s*=\s*(\\\S+|[\w\[\]\.$'
 REPAIR = re.compile(r"^(rebuffer|split|load_slew|max_length|wire|port_buffer|remap|input|output|fanout|max_cap|"
                     r"gate_clone|clone|place|scan_out_buffer)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|memory_clock|lite_clk_delay|delaybuf|cts_)")
+HOLD_CLASSES = ["scan", "port input", "macro input", "register to register", "clock gate enable", "port output",
+                "no load"]
+
+
+def read_hold_list(path):
+    """Class of each hold cell, from the cell,class,stage rows that scripts/hold_classes.tcl writes."""
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        raise layout_files.CannotRun(f"cannot read hold list {path}: {error.strerror}")
+    if not lines or lines[0] != "cell,class,stage":
+        raise layout_files.CannotRun(f"{path} does not start with the header cell,class,stage")
+    classes = {}
+    for count, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 3 or not all(fields):
+            raise layout_files.CannotRun(f"{path}:{count}: cannot read '{line}'")
+        if fields[0] in classes:
+            raise layout_files.CannotRun(f"{path}:{count}: {fields[0]} is listed twice")
+        classes[fields[0]] = fields[1]
+    return classes
+
+
+def check_hold_list(classes, holds, path, layout):
+    """The list must name exactly the hold cells of the layout, no more and no fewer."""
+    def cells(names):
+        return f"{len(names)} cell{'s' if len(names) > 1 else ''} ({', '.join(names[:4])}{' ...' if len(names) > 4 else ''})"
+
+    extra = sorted(set(classes) - set(holds))
+    if extra:
+        raise layout_files.CannotRun(f"{path} lists {cells(extra)} that {layout} does not have as hold cells")
+    missing = sorted(set(holds) - set(classes))
+    if missing:
+        raise layout_files.CannotRun(f"{path} misses {cells(missing)} that {layout} has as hold cells")
+
+
+def hold_class_order(classes):
+    found = set(classes.values())
+    return [name for name in HOLD_CLASSES if name in found] + sorted(found - set(HOLD_CLASSES))
 
 
 def unit_of(name):
@@ -266,6 +306,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings file, which names the LEFs")
     parser.add_argument("--label", default="", help="name of the netlist in the report")
     parser.add_argument("--groups", type=int, default=12, help="register groups listed")
+    parser.add_argument("--hold-list", help="cell,class,stage rows of scripts/hold_classes.tcl (HOLD_LIST), "
+                                            "which split the hold buffers by class")
     args = parser.parse_args()
     try:
         settings = layout_files.read_settings(args.settings, ["tech_lef", "cell_lefs", "macro_lefs"],
@@ -286,6 +328,11 @@ def main():
         free = core - macro_area
         netlist = Netlist(args.netlist, macros)
         kinds, flops, _ = classify(netlist, macros)
+        hold_classes = {}
+        if args.hold_list:
+            hold_classes = read_hold_list(args.hold_list)
+            holds = [name.lstrip("\\") for name, kind in kinds.items() if kind == "hold buffer"]
+            check_hold_list(hold_classes, holds, args.hold_list, args.netlist)
     except layout_files.CannotRun as error:
         print(f"FAIL area inventory: cannot run ({error})")
         return 2
@@ -324,17 +371,25 @@ def main():
           f" 1 point = {free / 100:.1f} um2")
     print(f"standard cells {sum(1 for k in kinds.values() if k not in ('macro', 'filler'))}, {total:.1f} um2,"
           f" {points(total):.2f} points")
-    print()
-    print(f"{'class':<16}{'cells':>8}{'um2':>10}{'points':>8}")
-    by_class = collections.defaultdict(lambda: [0, 0.0])
-    for name, kind in kinds.items():
-        by_class[kind][0] += 1
-        by_class[kind][1] += area(name)
+    # the hold buffer row splits by the list's classes where a list is given
     order = ["flop", "hold mux at D", "other D logic", "QN inverter", "read select", "other logic", "clock gate",
              "clock tree", "repair buffer", "hold buffer", "tap / tie"]
+    by_class = collections.defaultdict(lambda: [0, 0.0])
+    for name, kind in kinds.items():
+        if kind == "hold buffer" and hold_classes:
+            hold = hold_classes[name.lstrip("\\")]
+            kind = f"hold buffer, {hold}"
+        by_class[kind][0] += 1
+        by_class[kind][1] += area(name)
+    if hold_classes:
+        position = order.index("hold buffer")
+        order[position:position + 1] = [f"hold buffer, {name}" for name in hold_class_order(hold_classes)]
+    width = max(16, max(len(kind) for kind in order) + 2)
+    print()
+    print(f"{'class':<{width}}{'cells':>8}{'um2':>10}{'points':>8}")
     for kind in order:
         count, value = by_class.get(kind, [0, 0.0])
-        print(f"{kind:<16}{count:>8}{value:>10.1f}{points(value):>8.2f}")
+        print(f"{kind:<{width}}{count:>8}{value:>10.1f}{points(value):>8.2f}")
 
     print()
     print("flops by kind")
@@ -346,7 +401,7 @@ def main():
         print(f"{kind:<16}{count:>8}{value:>10.1f}{points(value):>8.2f}")
 
     holds = [name for name, kind in kinds.items() if kind == "hold buffer"]
-    if holds:
+    if holds and not hold_classes:
         print()
         print("hold buffers by class")
         by_hold = collections.defaultdict(lambda: [0, 0.0])

@@ -10,7 +10,7 @@ import sys
 import textwrap
 import tomllib
 
-from area_inventory import CLOCK_NAME, FLOP, REPAIR
+from area_inventory import CLOCK_NAME, FLOP, REPAIR, check_hold_list, hold_class_order, read_hold_list
 from layout_files import CannotRun
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -213,12 +213,29 @@ def milliwatts(value):
     return f"{value:.3f}"
 
 
-def inventory(run, macro_figures):
+def split_holds(kinds, hold_classes, path, layout):
+    """Hold buffers by the list's classes, with the class list and groups to match."""
+    check_hold_list(hold_classes, [instance for instance, kind in kinds.items() if kind == "hold buffers"], path,
+                    layout)
+    split = [f"hold buffers, {name}" for name in hold_class_order(hold_classes)]
+    for instance in hold_classes:
+        kinds[instance] = f"hold buffers, {hold_classes[instance]}"
+    position = CLASSES.index("hold buffers")
+    classes = CLASSES[:position] + split + CLASSES[position + 1:]
+    groups = {figure: [kind for member in members for kind in (split if member == "hold buffers" else [member])]
+              for figure, members in GROUPS.items()}
+    return classes, groups
+
+
+def inventory(run, macro_figures, hold_list=None):
     name, figures = read_report(run)
     rows = read_instances(run)
     clock_pins = read_clock_pins(run)
     cell_of = {instance: cell for instance, (cell, _) in rows.items()}
     kinds = {instance: kind_of(instance, cell, macro_figures) for instance, cell in cell_of.items()}
+    classes, groups = CLASSES, GROUPS
+    if hold_list:
+        classes, groups = split_holds(kinds, read_hold_list(hold_list), hold_list, run / "power" / "instances.tsv")
     memories = sorted(instance for instance, kind in kinds.items() if kind == "memory")
     if not memories:
         raise CannotRun(f"{run / 'power' / 'instances.tsv'} lists no memory macro")
@@ -235,7 +252,7 @@ def inventory(run, macro_figures):
     # class sums: instances, internal, switching, leakage
     # a memory's internal power goes to its clock pins, its switching and
     # leakage to a row of their own, and its assumed array power to a third
-    sums = {kind: [0, 0.0, 0.0, 0.0] for kind in CLASSES}
+    sums = {kind: [0, 0.0, 0.0, 0.0] for kind in classes}
     names = collections.defaultdict(lambda: [0, 0.0])
     arrays = 0.0
     for instance, (cell, (internal, switching, leakage)) in rows.items():
@@ -260,7 +277,7 @@ def inventory(run, macro_figures):
 
     lines = [name, "-" * len(name), ""] + paragraph(f"Read from ``{run}``. Power is in mW on the workload.")
     class_rows = []
-    for kind in CLASSES:
+    for kind in classes:
         if kind == "taps, fill, decap and tie" and power[kind] == 0:
             continue
         count, internal, switching, leakage = sums[kind]
@@ -280,7 +297,7 @@ def inventory(run, macro_figures):
     checks = [("power_mw", total, TOLERANCE_MW), ("internal_power_mw", columns[0], TOLERANCE_MW),
               ("switching_power_mw", columns[1], TOLERANCE_MW), ("leakage_power_mw", columns[2], TOLERANCE_MW)]
     checks += [(figure, sum(power[kind] for kind in kinds_in_group), GROUP_TOLERANCE_MW)
-               for figure, kinds_in_group in GROUPS.items()]
+               for figure, kinds_in_group in groups.items()]
     check_rows = []
     faults = []
     for figure, value, tolerance in checks:
@@ -349,15 +366,20 @@ def main():
                              "(default: the limits and common files in signoff/)")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
                         help="an assumed array power that replaces or adds to the files' figures")
+    parser.add_argument("--hold-list", action="append", default=[],
+                        help="cell,class,stage rows of scripts/hold_classes.tcl (HOLD_LIST) for each run in turn, "
+                             "which split the hold buffers by class")
     args = parser.parse_args()
 
     failed = False
     try:
+        if args.hold_list and len(args.hold_list) != len(args.runs):
+            raise CannotRun(f"{len(args.runs)} runs and {len(args.hold_list)} hold lists")
         macro_figures = read_macro_figures(args.macro_power or MACRO_POWER_FILES, args.macro_mw)
-        for run in args.runs:
+        for position, run in enumerate(args.runs):
             if not run.is_dir():
                 raise CannotRun(f"{run} is not a folder")
-            lines, faults = inventory(run, macro_figures)
+            lines, faults = inventory(run, macro_figures, args.hold_list[position] if args.hold_list else None)
             print("\n".join(lines))
             for fault in faults:
                 print(f"FAIL power inventory of {run}: {fault}", file=sys.stderr)
