@@ -492,19 +492,38 @@ e2-pin-order-check:
 	$(PYTHON_EXE) scripts/pin_order_check.py $(E2_BUILD)/views/ppe_tile.pins.csv $(E2_HASH_BUILD)/views/ppe_tile.pins.csv
 
 # standard-cell area by unit and class, of the synthesized and the routed netlist
+# HOLD_LIST, a hold cell list of the routed layout, splits its hold buffers by class
+HOLD_LIST ?=
 .PHONY: area-inventory
 area-inventory:
 	$(PYTHON_EXE) scripts/area_inventory.py --netlist $(SYNTH_NETLIST) --def $(FLOW_BUILD)/floorplan/ppe_tile.def \
 	  --settings flow/settings.tcl --label "$(REVISION) revision, synthesis"
 	$(PYTHON_EXE) scripts/area_inventory.py --netlist $(FINAL).v --def $(FLOW_BUILD)/floorplan/ppe_tile.def \
-	  --settings flow/settings.tcl --label "$(REVISION) revision, routed"
+	  --settings flow/settings.tcl --label "$(REVISION) revision, routed" $(if $(HOLD_LIST),--hold-list $(HOLD_LIST))
 
 # workload power of sign-off runs by class, with the saving of a clock gate at
 # each memory clock pin
+# HOLD_LISTS, one hold cell list for each run in turn, splits the hold buffers
 POWER_RUNS ?= build/signoff/ppe_tile build/signoff/ppe_tile-hash
+HOLD_LISTS ?=
 .PHONY: power-inventory
 power-inventory:
-	$(PYTHON_EXE) scripts/power_inventory.py $(POWER_RUNS)
+	$(PYTHON_EXE) scripts/power_inventory.py $(POWER_RUNS) $(foreach list,$(HOLD_LISTS),--hold-list $(list))
+
+# area, points of utilization and workload power of one revision by class,
+# with its hold cells by the endpoints they serve, from the final database
+# and DEF and the configuration's sign-off run; nothing is built here
+#   make e2-class-inventory, make e2-hash-class-inventory
+INVENTORY_DIR ?= $(FLOW_BUILD)/inventory
+INVENTORY_RUN ?= build/signoff/$(shell sed -n 's/^name = "\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
+INVENTORY_POWER_FILES = $(shell grep -l '^macro_mw' $$(sed -n 's/^include = \[\(.*\)\]/\1/p' $(SIGNOFF_CONFIG) | tr -d '",'))
+.PHONY: class-inventory
+class-inventory:
+	$(call run_layout,scripts/hold_classes.tcl,$(INVENTORY_DIR)/hold_classes.log,HOLD_DESIGN=$(abspath $(FINAL)).odb HOLD_LIST=$(abspath $(INVENTORY_DIR))/hold_cells.csv)
+	$(PYTHON_EXE) scripts/class_inventory.py --def $(FINAL).def --settings $(FLOW_DIR)/settings.tcl \
+	  --hold-list $(INVENTORY_DIR)/hold_cells.csv --run $(INVENTORY_RUN) \
+	  $(foreach file,$(INVENTORY_POWER_FILES),--macro-power $(file)) > $(INVENTORY_DIR)/classes.rst; \
+	  status=$$?; cat $(INVENTORY_DIR)/classes.rst; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
