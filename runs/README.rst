@@ -290,3 +290,13 @@ over the core less the macros.
      - not run
      - 44.1%, 44.8%
      - `Spare lite_clk flops in the derivative <e2_lite_spares.rst>`_
+   * - E2-1.0 inventory
+     - release E2-1.0 rebuilt, final DEFs and sign-off runs of both
+       revisions, area and power by class with hold cells by endpoint
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44.7%, 45.3%
+     - `Area and power by class, release E2-1.0 <e2_inventory.rst>`_
