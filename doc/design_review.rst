@@ -645,3 +645,99 @@ cycles_per_packet``, and sign-off fails only above 1.5 times the cell setting.
        limit.
      - CI run time with those steps: 16 of 16 steps passed in about 24
        minutes, run at low priority beside a sign-off run (commit 1ea3aa1).
+
+The derivative's hold and clock recovery job (towards release E2-1.1) was
+reviewed in the same way by one reader who had no part in it, from the
+requirements, the plan and the job at release E2-1.0. It gave rows G1 to G8,
+five of them serious. The review eased no requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - serious
+     - Margins taken from the tree stage to the final parasitics miss the
+       repair at global route, which pads again to the margin, and a run
+       judged at global route can leave one endpoint under the floor, after
+       which the routed round pads every endpoint it reaches.
+     - A margin for each class of endpoint from its worst loss between the
+       repair's own view at global route (written by that stage) and the
+       final parasitics, in both revisions, set in the repair sessions only;
+       runs judged after the routed round.
+     - Derivative hold repair by endpoint class record: nine runs; the
+       routed round added 3,634 and 3,526 cells in runs 1 and 2 and none in
+       runs 3, 4, 8 and 9. FF hold in the sign-off's one-corner view of run
+       8: at least 19.06 ps in the base, 14.65 ps at two flow-hash outputs,
+       under the floor (``signoff/pending``).
+   * - G2
+     - serious
+     - Margins read on E2-1.0's tree are void once the tree changes, and
+       routed skew moves 20 to 30 ps between netlists.
+     - Trees first, ranked on global routes and confirmed on the final
+       parasitics of both revisions, kept only under the keep rule; margins
+       read on the tree that is kept.
+     - Derivative clock tree trials record: five structures; the best on
+       global routes (split gates, slower leaves) read 2 to 8 ps more skew
+       than E2-1.0 on three of four final builds and was not kept. Margins
+       of runs 3 to 5 were read on builds of the trees they ran on, and run
+       5's on the one-engine tree is the candidate.
+   * - G3
+     - serious
+     - Six whole sign-off runs and six layouts pass the session's six hours
+       together with the job's own rebuilds.
+     - The release figures come from one ``make signoff`` in a session of
+       its own, its length estimated first.
+     - Estimated at about four and a half hours (plan, section
+       Release runs); the release run is left to a session of its own and
+       was not made in this job's session.
+   * - G4
+     - serious
+     - The pin order check compares two new builds, so a base pin moved by
+       a placement change passes every check.
+     - E2-1.0's slot (die and pin order) committed from its rebuild, and the
+       later base checked against it.
+     - ``make e2-signoff`` runs ``scripts/slot_check.py`` against
+       ``eco/e2_1_0_slot.csv``; a moved pin fails it
+       (``tests/cases/slot``, in the own checks) and the E2-1.0 rebuild
+       passes it.
+   * - G5
+     - serious
+     - No E2-1.0 database is kept and only the base has a whole-DEF digest,
+       and a rebuild at another thread count gives another layout.
+     - E2-1.0 rebuilt at eight threads from its commit with ``build/``
+       empty; the base matched against f7d6a0e9 and the flow-hash
+       revision's sign-off figures against their rows before the digests
+       were committed.
+     - Release E2-1.0 rebuilt record: base digest f7d6a0e9 matched, base
+       sign-off rows equal; flow-hash ``SIGNOFF PASS`` with its rows equal;
+       both digests committed after that.
+   * - G6
+     - minor
+     - The tree's keep rule and the release's setup rule disagreed.
+     - One rule: within 10 ps of E2-1.0, or the path and cause stated.
+     - Sign-off slack at SS of the release run; the candidate's in the hold
+       record.
+   * - G7
+     - minor
+     - A split or copied clock gate can lose its test enable or its opening
+       after a synchronized reset, and copies cost hold cells.
+     - Copies keep both; equivalence on each trial before it is judged.
+     - The split gates took the clock, enable and test enable nets of their
+       originals. The project's equivalence job on the trial's tree netlist
+       gave no answer (inconclusive), the sign-off command's equivalence
+       check passed on its routed netlist; the tree was not kept.
+   * - G8
+     - minor
+     - The job compared with release 1.2's scan hold cells, which had no
+       floor, and added ``lite_clk`` spares cost clock load and sit on no
+       chain.
+     - Release 1.3's figures at 20 ps as the yardstick; the cost of added
+       spares reported.
+     - Spare lite_clk flops record and the inventory record: cells, area and
+       clock pin load of the added spares.

@@ -1650,9 +1650,10 @@ Error responses). ``FEATURES`` is unchanged, with bit 0 ``HASH`` alone, so the
 flow-hash patch applies as it is. The engine count that synthesis and
 equivalence force is read from the copied ``ppe_tile.sv``, never from
 ``rtl/``. The layout scripts are copies of ``flow/*.tcl``, changed by
-``flow/e2/flow.patch``, with ``flow/e2/engine_regions.tcl`` beside them and
-``flow/e2/settings.tcl`` appended to the copied settings. Every setting that
-the derivative does not name is the one-engine tile's.
+``flow/e2/flow.patch``, with ``flow/e2/engine_regions.tcl`` and
+``flow/e2/lite_spares.tcl`` beside them and ``flow/e2/settings.tcl`` appended
+to the copied settings. Every setting that the derivative does not name is
+the one-engine tile's.
 
 The first synthesis (``make e2-synth``, slow corner) gives 74,674 cells, of
 which 16,560 are registers, and 29,128.7 um2 with the macros. Release 1.3 of
@@ -1922,29 +1923,62 @@ on either side of their slice:
      - +483.7
      - 102.5
 
+Spares at two engines
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the spare grid of the one-engine tile (section Spare
+cells), whose ``lite_clk`` flops stand in the south edge groups alone. The
+AXI4-Lite write data registers do not stay by the south pins in the
+derivative. Each bit loads the table copies of both engines, the counters,
+the code staging words and the write data pins of the four instruction
+banks, and global placement puts it among those loads in the bank column. In
+release E2-1.0 one of them stood 158.1 um from the nearest ``lite_clk`` flop
+(base revision), too far for a metal-only change to the slave.
+
+The logic of the ``lite_clk`` domain is every register whose clock pin is on
+the ``lite_clk`` tree, and every gate on a path that starts at such a
+register or an AXI4-Lite input and ends at such a register or an AXI4-Lite
+output. Clock tree cells and spares are not counted. After the edge groups
+are placed, ``flow/e2/lite_spares.tcl`` takes this logic where global
+placement left it and adds a group at the centre of the cells beyond reach of
+every ``lite_clk`` flop, farthest cell first, until every cell lies within
+17.7 um of one. That is the spare pitch over the square root of two, the
+farthest a point can lie from the interior grid's nearest group. A new group
+holds a tie cell and the flop alone, because the interior groups nearby carry
+the gates. ``scripts/lite_spare_reach.py`` reports the greatest distance from
+this logic to a ``lite_clk`` flop in a placed or routed DEF.
+
+The reach holds for the logic as global placement left it. Buffers that a
+later repair puts on the long nets of the write data registers can lie
+farther out, and the script reports them with the rest.
+
 Clock tree
 ~~~~~~~~~~
 
-The derivative keeps the one-engine tile's clock settings (section
+The derivative builds its tree with the one-engine settings (section
 Clocking): LVT buffers, a skew limit of 60 ps, sink clusters of 48, clock
-wires on M5, memory clock gates tapped about 50 ps ahead of the mean
-register, and ``lite_clk`` balanced at its root. About 16,500 flops give
-about 345 clusters against about 190 in the one-engine tile. The builder's top
-is binary from the clock pin to the register centre, so 1.8 times the
-clusters add one level, about 30 ps at SS (Clock tree and hold study record).
-The one-engine tile's tree has six buffer levels, the clock gate and two
-levels below it, and release 1.3 reads 350.8 ps (base) and 322.0 ps
-(flow-hash) of latest register arrival at SS on extracted parasitics. The
-derivative's latest arrival is therefore expected near 350 to 380 ps at SS,
-an estimate from the tree's depth alone. The 300 ps target already stands open
-in the one-engine tile, and the derivative keeps the skew and insertion
-targets unchanged.
+wires on M5, memory clock gates tapped ahead of the mean register and
+``lite_clk`` balanced at its root. About 16,500 flops give about 345 clusters
+against 190 in the one-engine tile, one level more, and release E2-1.0 read
+74.4 / 385.3 ps (base) and 72.6 / 404.6 ps (flow-hash) of skew and latest
+register arrival at SS on extracted parasitics.
 
-A trunk is used only where a trial on the derivative favours it. The
-hand-placed trunk through the bank column added about 50 ps of insertion in
-the one-engine trial, because the builder builds its own tree below the tap.
-No trunk trial has been run on the derivative, so its tree is built as the
-one-engine tile's, with the builder's top levels serving as the trunk.
+A tree for the two halves is kept only where, in both revisions and on the
+final parasitics, its skew and insertion are no worse than E2-1.0's,
+``lite_clk`` stays balanced to ``clk``, hold cells and clock power fall and
+setup stays within 10 ps. Five structures were tried from E2-1.0's placement
+and ranked on global routes (Derivative clock tree trials record): gates
+split at the bank column, a trunk with one branch per half, leaves at a
+slower slew with clusters of 64, a tighter skew limit, and the builder's
+evening round. Gates split at the column with the slower leaves ranked best,
+with 8 ps less insertion and 2,600 fewer hold cells on global routes, as its
+depth had predicted (342 to 368 ps at placement estimates against 325 to
+354 ps, about 370 ps expected on extracted parasitics). Its first full build
+read 68.4 / 368.7 ps (base) and 74.9 / 367.7 ps (flow-hash), and the build
+with this release's spares and hold margins 81.1 / 360.6 ps and 80.3 /
+341.4 ps. The skew came out 2 to 8 ps over E2-1.0's in three of the four, so
+the tree was not kept, and the derivative keeps the one-engine settings. The
+300 ps and 40 ps targets stay open.
 
 Throughput at two engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2029,20 +2063,75 @@ Hold
 ~~~~
 
 The derivative keeps the one-engine hold floor of 15 ps at FF, which leaves
-room for a later metal-only change. The floor may rise and never falls. Hold
-is repaired at the clock tree and at global route to a margin of 25 ps, 5 ps
-above the one-engine tile's.
+room for a later metal-only change. The floor may rise and never falls.
 
-The margin is set against the cost seen in release 1.3 (Hold cells by class
-and stage record). Raising it from 10 to 20 ps there took setup slack from the
-``lkup_req_ready`` input path, whose hold padding grows with the margin. The
-routed repair round fires whenever routing takes more hold than the gap
-between that margin and the floor. In the flow-hash revision of release 1.3 it
-fired on one endpoint 1.6 ps under the floor and added 2,305 cells, so the
-revision carried 6,109 hold cells against 3,077 in release 1.2. Routing took
-3.4 and 6.6 ps of FF hold in release 1.3's two revisions, so a margin 10 ps
-above the floor keeps the round from firing on that loss; the cost is more
-padding at the tree and at global route.
+Release E2-1.0 repaired every endpoint to 25 ps at the tree and at global
+route, 10 ps above the floor, against the 3.4 and 6.6 ps that routing took in
+the one-engine releases. A scan hop within one leaf net has about 24.5 ps of
+its own (the flop's clock-to-QN less the hold uncertainty and the scan
+input's hold time), so that margin padded 8,469 of them, one HB1xp67 each.
+
+The derivative repairs each class of endpoint to its own margin
+(``flow/e2/hold_repair.tcl``), set in the repair sessions alone: the floor
+and the most FF hold that routing took from the class's endpoints, between
+the repair's own view at global route and the final parasitics in the
+sign-off's one-corner view (Derivative hold repair by endpoint class record).
+A run is judged after the routed round, which must find no endpoint under
+the floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - margin (ps)
+   * - scan within leaf
+     - scan input fed from a flop on the same leaf net
+     - 20
+   * - scan between leaves
+     - other scan inputs, lockup latches, paths from the scan ports
+     - 31
+   * - register to register
+     - flop data inputs that no input port reaches
+     - 26
+   * - macro input
+     - memory inputs
+     - 29
+   * - port input
+     - flop data inputs that an input port reaches
+     - 28
+   * - port output
+     - output ports
+     - 33
+   * - clock gate enable
+     - clock gate enables
+     - 25
+
+A scan hop within a leaf has about 24.5 ps of its own and loses at most
+4 ps, so it takes no cell at 20 ps. Hops between leaves, register paths across
+branches, memory inputs fed over long wires and output ports lost 10 to 18 ps
+in single endpoints, since two branches' arrivals or a long wire move when
+routed, and their margins cover the worst such endpoint seen. The port
+classes also differ between the repair's two-corner view and the sign-off's
+one-corner view, by up to 24 ps, because the port delays count from a
+register near the mean arrival of the corners loaded. Each pass holds
+the other classes out with hold false paths that it takes back afterwards,
+so the constraints and the hand-off SDC are unchanged. A port that the repair
+left on a delay cell is buffered at the end of the repair rather than in the
+routed round.
+
+Release runs
+~~~~~~~~~~~~
+
+A release of the derivative is judged by one ``make signoff`` in a clean
+checkout, which builds six layouts and runs six whole sign-offs in turn: the
+derivative's two revisions first, then the one-engine base, flow-hash and
+both metal revisions. Six whole sign-off runs took about three and a half
+hours on this machine at release E2-1.0, and the derivative's layouts took
+15 minutes each to their views in the E2-1.0 rebuild (Release E2-1.0 rebuilt
+record), the one-engine layouts less. The run is therefore expected to take
+about four and a half hours, inside a six-hour session, so the layouts are
+built in turn at eight threads and not side by side.
 
 Hierarchy
 ---------

@@ -300,3 +300,32 @@ over the core less the macros.
      - n/a
      - 44.7%, 45.3%
      - `Area and power by class, release E2-1.0 <e2_inventory.rst>`_
+   * - derivative clock tree trials
+     - tree stage and global route, base revision, six trials; the best
+       through two full builds in both revisions
+     - +44.9 (global route, T5)
+     - 0
+     - n/a
+     - 29 to 139 edges
+     - n/a
+     - n/a
+     - `Derivative clock tree trials <e2_clock_trials.rst>`_
+   * - derivative hold by endpoint class
+     - nine builds of both revisions through the routed round; run 8 is the
+       flow at this commit
+     - +52.7 (base), +48.8 (flow-hash), final, run 8
+     - 0
+     - +18.7, +15.4 (FF, repair's view); +14.65 (flow-hash, sign-off's view)
+     - 28 and 34 edges, run 8
+     - 0 router markers at the final stage
+     - n/a
+     - `Derivative hold repair by endpoint class <e2_hold.rst>`_
+   * - release E2-1.0 rebuilt
+     - both revisions from commit 8dc5437 at eight threads, ``SIGNOFF PASS``
+     - +76.6 (base), +72.6 (flow-hash)
+     - 0
+     - +19.6, +16.3 (FF)
+     - as released
+     - 0 judged
+     - 44.7%, 45.3%
+     - `Release E2-1.0 rebuilt <e2_1_0_rebuild.rst>`_

@@ -160,12 +160,35 @@ branch back to the multiplexer off that inverter, on the way to engine 1's
 tables. Every register, and every cell other than a buffer, inverter or delay
 cell, lies within 13.0 um of a ``lite_clk`` flop there.
 
+Routed
+------
+
+The spares went on through the routed round in every build of the hold
+record. In its run 8, the flow at this commit, ``scripts/lite_spare_reach.py``
+on the final DEFs reads::
+
+    lite_clk logic: 120 registers and 594 gates, 37 clock tree cells left out; 38 spare lite_clk flops
+         57.1 um  rebuffer737 (INVx3_ASAP7_75t_L at 199.3, 71.7) to spare_lite_2_flop_lite_clk
+         38.9 um  rebuffer17621 (INVx1_ASAP7_75t_SL at 196.3, 41.2) to spare_south_19_flop_lite_clk
+         17.5 um  load_slew16985 (BUFx10_ASAP7_75t_L at 137.4, 44.7) to spare_lite_2_flop_lite_clk
+
+    lite_clk logic: 120 registers and 678 gates, 23 clock tree cells left out; 31 spare lite_clk flops
+         16.0 um  hold25603 (HB2xp67_ASAP7_75t_R at 151.9, 18.8) to spare_lite_1_flop_lite_clk
+
+The greatest distance is 57.1 um in the base revision, from two inverters
+that repair put on the ``w_data`` output nets after the spares were placed,
+and 16.0 um in the flow-hash revision, against E2-1.0's 158.1 and 21.0 um.
+Every register and every gate other than a repair buffer or inverter lies
+within 17.5 um of a ``lite_clk`` flop. The base revision's nine added flops
+and ties cost 3.67 um2 and 4.0 fF of ``lite_clk`` pin load (0.448 fF a flop
+at SS), the flow-hash revision's two 0.81 um2 and 0.9 fF; their clock power
+was not split out of the ``lite_clk`` tree's.
+
 Not checked
 -----------
 
-Global route, detailed route, the routed round, the final database and
-sign-off were not run, so the routed setup and FF hold, the crossing slacks
-of ``scripts/lite_crossings.py``, the clock check and power are unknown. The
+The crossing slacks of ``scripts/lite_crossings.py`` were not read on the
+routed builds. The
 metal change script was not tried on the new flops. Equivalence, the scan
 shift simulation and the pin order check were not run. The pins are placed
 at the floorplan, which did not rerun, and the new flops are on no chain.
