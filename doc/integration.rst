@@ -984,6 +984,33 @@ The figures below are from the release E2-1.0 runs (``make e2-signoff`` and
      - 62.22 mW
      - 62.77 mW
 
+The derivative's flow after E2-1.0 (hold margins by endpoint class and
+``lite_clk`` spares by the slave, not yet released) moves its clock figures.
+Its build for the hold record (run 8, Derivative hold repair by endpoint
+class record) reads, from its views and the project's clock check at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - flow-hash
+   * - mean register arrival of ``clk`` at SS, TT, FF
+     - 318.2, 237.2, 191.8 ps
+     - 321.3, 244.3, 200.8 ps
+   * - mean register arrival of ``lite_clk`` at SS, TT, FF
+     - 351.4, 254.7, 199.5 ps
+     - 327.6, 231.5, 176.1 ps
+   * - latest register arrival and skew of ``clk`` at SS
+     - 369.4 ps, 71.8 ps
+     - 373.8 ps, 62.0 ps
+
+The chip's clock plan should take the released E2-1.1 figures when they
+exist. In the base build ``lite_clk`` arrives 33.2 ps after ``clk`` at SS
+(15.9 ps in E2-1.0), because the spare flops added to ``lite_clk`` changed its
+tree and the root delay buffers that balance it come in steps of about
+35 ps.
+
 The tile's own crossing slacks between ``clk`` and ``lite_clk`` set how far
 the chip may let ``lite_clk`` lag (up to 34.7 ps) or lead
 (up to 50.3 ps) ``clk`` at the tile's pins. The budgets of section Port

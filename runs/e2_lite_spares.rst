@@ -184,6 +184,13 @@ and ties cost 3.67 um2 and 4.0 fF of ``lite_clk`` pin load (0.448 fF a flop
 at SS), the flow-hash revision's two 0.81 um2 and 0.9 fF; their clock power
 was not split out of the ``lite_clk`` tree's.
 
+The added flops load the ``lite_clk`` tree, which the tree stage then
+balances against ``clk`` with root delay buffers of about 35 ps each. In the
+base build the mean ``lite_clk`` register arrival at SS lands 33.2 ps after
+``clk``'s (351.4 against 318.2 ps, views of run 8), against 15.9 ps in
+E2-1.0; in the flow-hash build it is 6.3 ps after. A finer last step was not
+tried.
+
 Not checked
 -----------
 
