@@ -684,9 +684,9 @@ five of them serious. The review eased no requirement.
        read on the tree that is kept.
      - Derivative clock tree trials record: five structures; the best on
        global routes (split gates, slower leaves) read 2 to 8 ps more skew
-       than E2-1.0 on three of four final builds and was not kept. Margins
-       of runs 3 to 5 were read on builds of the trees they ran on, and run
-       5's on the one-engine tree is the candidate.
+       than E2-1.0 on three of four final builds and was not kept. The
+       margins at this commit were read on builds of the tree that is kept
+       (runs 4 to 8 of the hold record).
    * - G3
      - serious
      - Six whole sign-off runs and six layouts pass the session's six hours

@@ -255,6 +255,63 @@ that the chains carry are on the data path of a hop and leave the chain
 order alone. The scan shift simulation of the own checks runs in ``make
 e2-signoff``.
 
+Pre-release sign-off of the base revision
+-----------------------------------------
+
+``make e2-signoff SIGNOFF_JOBS=10`` on run 8's base revision (views built
+from its final database, own checks, ``signoff run``) ended::
+
+    PASS slot: die 293.7600 x 183.6000 um and 1211 edge shapes (1097 signal pins) as in eco/e2_1_0_slot.csv
+    PASS scan shift: 16 chains, 17135 flops, 20209 bits checked at scan_out, none wrong
+    own checks: 9 passed, 1 failed
+    SIGNOFF PASS ppe_tile_e2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one own check that fails is the open clock target (71.8 ps of skew and
+369.4 ps of insertion at SS, against E2-1.0's 74.4 and 385.3 ps). The run's
+figures against E2-1.0's base, with ``make e2-class-inventory`` on the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E2-1.0
+     - run 8
+   * - setup slack at SS
+     - +76.6 ps
+     - +53.3 ps
+   * - hold slack at FF
+     - +19.6 ps
+     - +15.4 ps
+   * - standard-cell area, utilization
+     - 15,481.0 um2, 44.7%
+     - 15,128.0 um2, 43.7%
+   * - hold cells, area, power
+     - 14,255, 871.2 um2, 0.323 mW
+     - 7,031, 456.3 um2, 0.223 mW
+   * - clock buffers and gates, power
+     - 5.024 mW
+     - 5.148 mW
+   * - repair buffers, power
+     - 3.395 mW
+     - 3.635 mW
+   * - workload power
+     - 62.22 mW
+     - 62.40 mW
+   * - SLVT share of cells
+     - 1.8%
+     - 3.6%
+
+Setup fell by 23.3 ps, more than the 10 ps the rule allows: the worst path
+is ``lkup_req_ready`` into the enable of ``u_lookup.u_request_gate``, a gate
+that the tree hangs about 200 ps ahead of its registers, through a delay cell
+that the port input margin of 28 ps puts on the shared part of the port's
+net for the lookup registers behind it. The hold cells save 415 um2 and
+0.10 mW, because the scan hops they padded do not toggle in the workload,
+while the clock tree (``lite_clk`` with its added spare flops and more delay
+buffers) and repair buffers took 0.36 mW more, so the workload power rose by
+0.18 mW. Both stand in ``signoff/pending``. The flow-hash revision's sign-off
+run was not made.
+
 Not run
 -------
 
