@@ -672,9 +672,11 @@ five of them serious. The review eased no requirement.
        runs judged after the routed round.
      - Derivative hold repair by endpoint class record: nine runs; the
        routed round added 3,634 and 3,526 cells in runs 1 and 2 and none in
-       runs 3, 4, 8 and 9. FF hold in the sign-off's one-corner view of run
-       8: at least 19.06 ps in the base, 14.65 ps at two flow-hash outputs,
-       under the floor (``signoff/pending``).
+       runs 3, 4, 8 and 9. FF hold in the project's own one-corner view of
+       run 8: at least 19.06 ps in the base, 14.65 ps at two flow-hash
+       outputs. The release E2-1.1 sign-off of the same layouts reads
+       +15.4 ps (base) and +12.8 ps (flow-hash, two memory inputs), the
+       latter under the floor (``signoff/pending``).
    * - G2
      - serious
      - Margins read on E2-1.0's tree are void once the tree changes, and
@@ -694,8 +696,9 @@ five of them serious. The review eased no requirement.
      - The release figures come from one ``make signoff`` in a session of
        its own, its length estimated first.
      - Estimated at about four and a half hours (plan, section
-       Release runs); the release run is left to a session of its own and
-       was not made in this job's session.
+       Release runs). Release E2-1.1 sign-off record: one ``make signoff``
+       in a clean clone of commit 449c685, started at the beginning of a
+       session of its own; its length and verdicts are in that record.
    * - G4
      - serious
      - The pin order check compares two new builds, so a base pin moved by

@@ -9,7 +9,7 @@ ten macros in all. Headers enter on the west edge and leave on the east edge in
 arrival order, lookups leave and return on the north edge, and the AXI4-Lite
 port, scan, clocks and resets sit on the south edge. What the block does at its
 ports is specified in the Merlon-PPE interface, and its implementation in the
-Merlon-PPE plan. A two-engine tile with the same ports, release E2-1.0, is a
+Merlon-PPE plan. A two-engine tile with the same ports, releases E2-1.0 and E2-1.1, is a
 block of its own with a larger outline (section Two-engine tile).
 
 .. list-table::
@@ -834,7 +834,7 @@ builds from spare flops are on no scan chain.
 Two-engine tile
 ---------------
 
-Release E2-1.0 is ``ppe_tile`` built with two engines (``ENGINES`` = 2) in an
+Releases E2-1.0 and E2-1.1 are ``ppe_tile`` built with two engines (``ENGINES`` = 2) in an
 outline of its own, for a chip that needs the full line rate from 48 tiles
 (section Line rate). It has the top module, ports, pin names, pin edges and
 pin order of the one-engine tile, and its clocks, resets, modes, port budgets,
@@ -921,8 +921,11 @@ slot of the array.
 Layout figures of the two-engine tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the release E2-1.0 runs (``make e2-signoff`` and
-``make e2-hash-signoff``), read as for the one-engine tile.
+The figures below are from the release E2-1.1 run (one ``make signoff`` in
+a clean checkout; Release E2-1.1 sign-off record), read as for the
+one-engine tile. Release E2-1.0's are in the Release E2-1.0 sign-off record;
+E2-1.1 keeps its outline, pins and pin order, so it takes the same slot of
+the array.
 
 .. list-table::
    :header-rows: 1
@@ -935,88 +938,71 @@ The figures below are from the release E2-1.0 runs (``make e2-signoff`` and
      - setting 96,000, at most 144,000
      - 76,070
      - 77,604
-   * - routed standard cells, spares included
+   * - placed cells (sign-off's count)
      -
-     - 105,119
-     - 104,905
+     - 99,007
+     - 100,278
    * - spare cells
      - the plan's rule, about 2% of the cell area
-     - 2,033, 221.9 um2, 1.45%
-     - 2,033, 221.9 um2, 1.43%
+     - 2,051, 225.6 um2, 1.51%
+     - 2,037, 222.8 um2, 1.47%
    * - hold cells
      -
-     - 14,255
-     - 12,971
+     - 7,031
+     - 7,730
    * - standard-cell utilization, routed
      - at most 46.0% (base), at most 52.0% (flow-hash)
-     - 44.7%
-     - 45.3%
+     - 43.7%
+     - 44.5%
    * - mean register arrival of ``clk`` at SS, TT, FF
      -
-     - 327.3, 243.3, 196.0 ps
-     - 348.7, 258.7, 207.7 ps
-   * - mean register arrival of ``lite_clk`` at SS, TT, FF
-     -
-     - 343.2, 244.6, 188.4 ps
-     - 350.7, 249.4, 190.8 ps
-   * - latest register arrival of ``clk`` at SS
-     - 300 ps (the plan's)
-     - 385.3 ps
-     - 404.6 ps
-   * - register skew of ``clk`` at SS
-     - 40 ps (the plan's)
-     - 74.4 ps
-     - 72.6 ps
-   * - setup slack at SS, every mode
-     - no negative slack
-     - +76.6 ps
-     - +72.6 ps
-   * - hold slack at FF, every mode
-     - at least 15 ps (the plan's floor)
-     - +19.6 ps
-     - +16.3 ps
-   * - static IR drop, worst rail
-     - 3%
-     - 0.85% (``VSS``)
-     - 0.85% (``VSS``)
-   * - power on the bench workload (estimate)
-     -
-     - 62.22 mW
-     - 62.77 mW
-
-The derivative's flow after E2-1.0 (hold margins by endpoint class and
-``lite_clk`` spares by the slave, not yet released) moves its clock figures.
-Its build for the hold record (run 8, Derivative hold repair by endpoint
-class record) reads, from its views and the project's clock check at SS:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - base
-     - flow-hash
-   * - mean register arrival of ``clk`` at SS, TT, FF
      - 318.2, 237.2, 191.8 ps
      - 321.3, 244.3, 200.8 ps
    * - mean register arrival of ``lite_clk`` at SS, TT, FF
+     -
      - 351.4, 254.7, 199.5 ps
      - 327.6, 231.5, 176.1 ps
-   * - latest register arrival and skew of ``clk`` at SS
-     - 369.4 ps, 71.8 ps
-     - 373.8 ps, 62.0 ps
+   * - latest register arrival of ``clk`` at SS
+     - 300 ps (the plan's)
+     - 369.4 ps
+     - 373.8 ps
+   * - register skew of ``clk`` at SS
+     - 40 ps (the plan's)
+     - 71.8 ps
+     - 62.0 ps
+   * - setup slack at SS, every mode
+     - no negative slack
+     - +53.3 ps
+     - +61.9 ps
+   * - hold slack at FF, every mode
+     - at least 15 ps (the plan's floor)
+     - +15.4 ps
+     - +12.8 ps, at two memory inputs (open)
+   * - static IR drop, worst rail
+     - 3%
+     - 0.85% (``VSS``)
+     - 0.84% (``VSS``)
+   * - power on the bench workload (estimate)
+     -
+     - 62.40 mW
+     - 62.70 mW
 
-The chip's clock plan should take the released E2-1.1 figures when they
-exist. In the base build ``lite_clk`` arrives 33.2 ps after ``clk`` at SS
-(15.9 ps in E2-1.0), because the spare flops added to ``lite_clk`` changed its
-tree and the root delay buffers that balance it come in steps of about
-35 ps.
+Against E2-1.0 the mean ``clk`` arrival is 9.1 ps (base) and 27.4 ps
+(flow-hash) earlier at SS, and the chip's clock plan should take these
+figures for the derivative. In the base revision ``lite_clk`` arrives 33.2
+ps after ``clk`` at SS (15.9 ps in E2-1.0), because the spare flops added to
+``lite_clk`` changed its tree and the root delay buffers that balance it
+come in steps of about 35 ps; in the flow-hash revision it arrives 6.3 ps
+after.
 
 The tile's own crossing slacks between ``clk`` and ``lite_clk`` set how far
-the chip may let ``lite_clk`` lag (up to 34.7 ps) or lead
-(up to 50.3 ps) ``clk`` at the tile's pins. The budgets of section Port
+the chip may let ``lite_clk`` lag (up to 31.8 ps) or lead
+(up to 52.3 ps) ``clk`` at the tile's pins. The budgets of section Port
 budgets apply unchanged. The macros have typical views only, so power, drop
 and every model figure that rests on a macro are estimates. The lag and lead
 limits are the worst of both revisions' views at every corner, from
-``scripts/lite_crossings.py`` (flow-hash, FF). Both revisions pass the whole
-sign-off; the register skew and insertion targets stay open, as in the
-one-engine tile.
+``scripts/lite_crossings.py`` (base, FF, in the release E2-1.1 views; 34.7
+and 50.3 ps at E2-1.0). Both revisions pass the whole sign-off; the register
+skew and insertion targets stay open, as in the one-engine tile, and so does
+the flow-hash revision's FF hold at two memory inputs, 2.2 ps under the
+plan's floor in the sign-off's view.

@@ -315,7 +315,7 @@ over the core less the macros.
        flow at this commit
      - +52.7 (base), +48.8 (flow-hash), final, run 8
      - 0
-     - +18.7, +15.4 (FF, repair's view); +14.65 (flow-hash, sign-off's view)
+     - +18.7, +15.4 (FF, repair's view); +14.65 (flow-hash, own one-corner view)
      - 28 and 34 edges, run 8
      - 0 router markers at the final stage
      - n/a
@@ -329,3 +329,13 @@ over the core less the macros.
      - 0 judged
      - 44.7%, 45.3%
      - `Release E2-1.0 rebuilt <e2_1_0_rebuild.rst>`_
+   * - release E2-1.1
+     - ``make signoff`` in one piece from a clean clone of commit 449c685:
+       both derivative revisions and the four one-engine configurations
+     - +53.3 (base), +61.9 (flow-hash)
+     - 0
+     - +15.4, +12.8 (FF, sign-off)
+     - as in run 8 of the hold record
+     - 0 judged
+     - 43.7%, 44.5%
+     - `Release E2-1.1 sign-off <release_e2_1_1.rst>`_

@@ -247,8 +247,12 @@ In the sign-off's view of run 8 two flow-hash outputs, ``hdr_out_tdata[121]``
 and ``[88]``, stand at 14.65 and 14.91 ps at FF, 0.35 ps and 0.09 ps under
 the floor, while the repair's view of the same layout reads 15.4 ps or more.
 Run 9's margin of 35 ps for the outputs moved the shortfall to other bits
-(14.57 ps) and cost 650 cells, so it was taken back. Both stand in
-``signoff/pending``.
+(14.57 ps) and cost 650 cells, so it was taken back. That view was the
+project's own one-corner session, not the sign-off command: the release
+E2-1.1 run, which rebuilt run 8 to the byte, read these outputs at +45.7 ps
+and more, and two memory inputs of the flow-hash revision at +12.8 and
++12.9 ps under the floor (Release E2-1.1 sign-off record). The shortfall
+stands in ``signoff/pending``.
 
 Scan chains keep their order by leaf and their 16 lengths; the hold cells
 that the chains carry are on the data path of a hop and leave the chain

@@ -82,19 +82,19 @@ ppe_tile_e2,bench_engines,2
 ppe_tile_e2,bench_uneven_cycles_per_packet,14.91
 ppe_tile_e2,bench_workload_end_ns,10133
 ppe_tile_e2,bench_workload_start_ns,3774.37
-ppe_tile_e2,cell_area_um2,15268
+ppe_tile_e2,cell_area_um2,14915.1
 ppe_tile_e2,core_area_um2,52907.9
 ppe_tile_e2,die_area_um2,53934.3
 ppe_tile_e2,excepted_endpoints,12
 ppe_tile_e2,exceptions,7
-ppe_tile_e2,hold_slack_ns,0.019602
+ppe_tile_e2,hold_slack_ns,0.015412
 ppe_tile_e2,max_delays_ns,1.176
 ppe_tile_e2,period_ns,1.176
-ppe_tile_e2,power_mw,62.2237
-ppe_tile_e2,setup_slack_ns,0.076639
+ppe_tile_e2,power_mw,62.4004
+ppe_tile_e2,setup_slack_ns,0.05327
 ppe_tile_e2,synth_cells,76070
 ppe_tile_e2,timed_endpoints,75306
-ppe_tile_e2,wire_length_um,1.60271e+06
+ppe_tile_e2,wire_length_um,1.60844e+06
 ppe_tile_e2-hash,bench_bank_conflict_cycles_engine0,2
 ppe_tile_e2-hash,bench_bank_conflict_cycles_engine1,2
 ppe_tile_e2-hash,bench_cycles_per_packet,14.08
@@ -102,16 +102,16 @@ ppe_tile_e2-hash,bench_engines,2
 ppe_tile_e2-hash,bench_uneven_cycles_per_packet,14.91
 ppe_tile_e2-hash,bench_workload_end_ns,10133
 ppe_tile_e2-hash,bench_workload_start_ns,3774.37
-ppe_tile_e2-hash,cell_area_um2,15469.1
+ppe_tile_e2-hash,cell_area_um2,15202.2
 ppe_tile_e2-hash,core_area_um2,52907.9
 ppe_tile_e2-hash,die_area_um2,53934.3
 ppe_tile_e2-hash,excepted_endpoints,10
 ppe_tile_e2-hash,exceptions,7
-ppe_tile_e2-hash,hold_slack_ns,0.016339
+ppe_tile_e2-hash,hold_slack_ns,0.012825
 ppe_tile_e2-hash,max_delays_ns,1.176
 ppe_tile_e2-hash,period_ns,1.176
-ppe_tile_e2-hash,power_mw,62.7728
-ppe_tile_e2-hash,setup_slack_ns,0.072603
+ppe_tile_e2-hash,power_mw,62.6968
+ppe_tile_e2-hash,setup_slack_ns,0.061909
 ppe_tile_e2-hash,synth_cells,77604
 ppe_tile_e2-hash,timed_endpoints,75565
-ppe_tile_e2-hash,wire_length_um,1.58027e+06
+ppe_tile_e2-hash,wire_length_um,1.57828e+06
