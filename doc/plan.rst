@@ -2133,6 +2133,14 @@ record), the one-engine layouts less. The run is therefore expected to take
 about four and a half hours, inside a six-hour session, so the layouts are
 built in turn at eight threads and not side by side.
 
+Release E2-1.1's run (Release E2-1.1 sign-off record) took 6 h 25 min: the
+derivative's targets 88 and 103 minutes, of which 9 and 13 minutes of layout
+to the final DEF and 71 and 80 minutes in the sign-off command at eight
+jobs, and the
+one-engine targets 43 to 49 minutes each. The next release should allow
+about six and a half hours, or build the six layouts side by side at pinned
+thread counts before the sign-off runs.
+
 Hierarchy
 ---------
 

@@ -7,8 +7,8 @@ repair by endpoint class, the port buffering after hold repair and the spare
 Hold and Spares at two engines), on release E2-1.0's outline, pins, tree
 settings, RTL and bench. It was judged by one ``make signoff``, run in one
 piece in a clean clone of commit 449c685 with ``build/`` an empty folder, at
-the Makefile's eight threads and eight sign-off jobs, starting at 15:38
-UTC on 2026-12-21 (times of each target below). The run builds each layout from the sources and
+the Makefile's eight threads and eight sign-off jobs, from 15:38 to 22:04
+UTC on 2026-12-21 (6 h 25 min; times of each target below). The run builds each layout from the sources and
 judges the six configurations in turn, each whatever the ones before gave:
 the derivative's base and flow-hash revisions, then the one-engine base,
 flow-hash and both metal revisions. It was started at the beginning of a
@@ -43,11 +43,23 @@ Verdicts
      - 9 of 10 (clock)
      - exit 2
      - 18:50 to 19:39
-   * - ``hash-signoff``, ``metal-signoff``, ``hash-metal-signoff``
-     - still running in the same run when this record was first committed
-     -
-     -
-     - from 19:39
+   * - ``hash-signoff``
+     - ``SIGNOFF PASS ppe_tile-hash``, 28 passed; whole DEF matches
+       ``eco/final_def_hash.txt``
+     - 9 of 10 (clock)
+     - exit 2
+     - 19:39 to 20:28
+   * - ``metal-signoff``
+     - ``SIGNOFF PASS ppe_tile-metal``, 28 passed; base layers and whole DEF
+       match ``eco/base_layers_base.txt`` and ``eco/final_def_metal.txt``
+     - 9 of 10 (clock)
+     - exit 2
+     - 20:28 to 21:11
+   * - ``hash-metal-signoff``
+     - ``SIGNOFF PASS ppe_tile-hash-metal``, 28 passed; base layers and whole DEF match ``eco/base_layers_hash.txt`` and ``eco/final_def_hash_metal.txt``
+     - 9 of 10 (clock)
+     - exit 2
+     - 21:11 to 22:04
 
 Every target ends with an error after the sign-off command's verdict, since
 the project's own clock check fails on the open target
@@ -59,6 +71,9 @@ lock`` passes in the working tree. The sign-off lines and the clock check::
     SIGNOFF PASS ppe_tile_e2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ppe_tile_e2-hash: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ppe_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ppe_tile-hash: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ppe_tile-metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ppe_tile-hash-metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     FAIL clock ss: clk skew 71.8 ps, clk insertion 369.4 ps, lite_clk insertion 371.3 ps, skew between clk and lite_clk registers 73.7 ps
     FAIL clock ss: clk skew 62.0 ps, clk insertion 373.8 ps, lite_clk insertion 345.2 ps, skew between clk and lite_clk registers 62.0 ps
 
@@ -466,10 +481,18 @@ One-engine configurations
 Each one-engine target rebuilds its layout from the sources and checks its
 final DEF against the release 1.3 whole-DEF digest before the sign-off
 command runs (Whole-DEF digests of the one-engine releases record). The
-base revision matched (``whole_def 87abe9a0``), and its recorded figures
-equal release 1.3's rows of ``runs/signoff.csv``.
-The flow-hash and both metal configurations were still running in the same
-run when this record was first committed.
+base revision matched (``whole_def 87abe9a0``), and so did the flow-hash
+revision (``02888580``). The metal targets rebuilt release 1.3-M1 on those
+databases: the base metal revision's base layers and whole DEF matched
+(``1d1345b0``), and so did the flow-hash metal revision's (``75ca2cc4``). The recorded figures of all four equal their
+rows in ``runs/signoff.csv`` from release 1.3 and 1.3-M1, so ``--record``
+changed none of them. The project's clock check reads 73.4 / 350.8 ps
+(base), 67.5 / 322.0 ps (flow-hash) and 73.4 / 351.0 ps (base metal) of
+``clk`` skew and insertion at SS, as at those releases.
+
+This is the first ``make signoff`` run in one piece since release 1.0 and
+the first sign-off of the flow-hash metal configuration since release
+1.3-M1.
 
 Not run or not checked
 ----------------------
