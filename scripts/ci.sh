@@ -22,6 +22,13 @@ step() {
   fi
 }
 
+# a bad case passes only when its check rejects it with status 1, because
+# status 2 means that the check could not run
+rejects() {
+  "$@"
+  test $? -eq 1
+}
+
 # function checks on the RTL and bench
 step function signoff run signoff/ppe_tile.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
@@ -41,6 +48,15 @@ step flow make flow-ci
 
 # legal placement for the constraint and floorplan checks
 step place make place
+
+# crossings between clk and lite_clk at 70 ps of setup uncertainty, and the
+# constraints without their inter-clock lines, which the check must reject
+step crossing-uncertainty env CROSSING_WORK=$flow/crossing scripts/crossing_uncertainty.sh \
+  $flow/place/ppe_tile.odb constraints/ppe_tile.func.sdc
+mkdir -p $flow/crossing
+grep -v -e '-from \[get_clocks' constraints/ppe_tile.func.sdc > $flow/crossing/no_inter_clock.sdc
+step crossing-uncertainty-rejects rejects env CROSSING_WORK=$flow/crossing scripts/crossing_uncertainty.sh \
+  $flow/place/ppe_tile.odb $flow/crossing/no_inter_clock.sdc
 
 step early signoff run signoff/ppe_tile.toml --early $flow/place/ppe_tile.def --out build/signoff/ci-early
 

@@ -29,6 +29,8 @@ check slvt_share python3 scripts/slvt_share.py $final.v
 check utilization python3 scripts/utilization.py --def $final.def --settings $settings --revision $revision
 check floorplan python3 scripts/floorplan_check.py --def $final.def --settings $settings --chains $chains
 check abstract python3 scripts/abstract_check.py --lef $flow/views/ppe_tile.lef --def $final.def --settings $settings
+check crossing_uncertainty env CROSSING_WORK=$flow/crossing scripts/crossing_uncertainty.sh $final.odb \
+  constraints/ppe_tile.func.sdc $settings
 check clock_targets env CLOCK_SPEF=$final.spef scripts/clock_report.sh $final.odb constraints/ppe_tile.func.sdc $settings
 
 # bad cases
@@ -50,6 +52,10 @@ rejects() {
 
 rejects pin_order_edited python3 scripts/pin_order_check.py tests/cases/pin_order/good.pins.csv tests/cases/pin_order/bad.pins.csv
 rejects slot_moved_pin python3 scripts/slot_check.py --def tests/cases/slot/moved_pin.def --check tests/cases/slot/slot.csv
+mkdir -p $flow/crossing
+grep -v -e '-from \[get_clocks' constraints/ppe_tile.func.sdc > $flow/crossing/no_inter_clock.sdc
+rejects crossing_no_inter_clock env CROSSING_WORK=$flow/crossing scripts/crossing_uncertainty.sh $final.odb \
+  $flow/crossing/no_inter_clock.sdc $settings
 rejects utilization_over python3 scripts/utilization.py --def tests/cases/utilization_over/utilization_case.def \
   --settings $settings --revision $revision
 
