@@ -9,6 +9,10 @@ FLOW_DIR ?= flow
 PYTHON_EXE ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/ppe_tile.func.sdc
+# constraints of synthesis and the layout sessions; the release targets give
+# those that their layouts were made with, and views and sign-off keep FUNC_SDC
+LAYOUT_SDC ?= $(FUNC_SDC)
+export LAYOUT_SDC
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/ppe_tile.synth.v
 
 include tools/tools.mk
@@ -28,17 +32,17 @@ define stamp
 endef
 FORCE:
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FUNC_SDC) tools/tools.mk \
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(LAYOUT_SDC) tools/tools.mk \
   $(wildcard $(FLOW_DIR)/hold_repair.tcl)
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ENGINES=$(ENGINES) $(PLATFORM_DIR))
+	$(call stamp,$(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/tools.mk,ENGINES=$(ENGINES) $(PLATFORM_DIR))
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/rtl.f
-	$(call run_synth,$(@D),$(@D)/rtl.f,ENGINES=$(ENGINES),$(FUNC_SDC))
+	$(call run_synth,$(@D),$(@D)/rtl.f,ENGINES=$(ENGINES),$(LAYOUT_SDC))
 
 synth: $(SYNTH_NETLIST)
 
@@ -239,14 +243,26 @@ revision-signoff:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
 	test $$digest -eq 0 && test $$slot -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
+# constraints of the released layouts
+# Every release up to E2-1.1 was laid out before the crossings between clk and
+# lite_clk took their inter-clock uncertainty. The release targets lay out
+# with a copy of the constraints that eco/release_constraints.patch takes it
+# out of, so that each layout rebuilds as released, and judge it with
+# FUNC_SDC.
+RELEASE_SDC := build/release/ppe_tile.func.sdc
+$(RELEASE_SDC): $(FUNC_SDC) eco/release_constraints.patch
+	mkdir -p $(@D)
+	cp $(FUNC_SDC) $@
+	patch -s -F0 --no-backup-if-mismatch $@ < eco/release_constraints.patch
+
 # every configuration in turn, each judged whatever the ones before gave
 # the derivative first, as the newest release
 SIGNOFF_TARGETS := e2-signoff e2-hash-signoff base-signoff hash-signoff metal-signoff hash-metal-signoff
 .PHONY: revision-signoff base-signoff hash-signoff
-base-signoff:
-	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_base.txt revision-signoff
-hash-signoff:
-	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_hash.txt hash-revision-signoff
+base-signoff: $(RELEASE_SDC)
+	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_base.txt LAYOUT_SDC=$(RELEASE_SDC) revision-signoff
+hash-signoff: $(RELEASE_SDC)
+	$(MAKE) --no-print-directory RELEASE_DEF=eco/final_def_hash.txt LAYOUT_SDC=$(RELEASE_SDC) hash-revision-signoff
 signoff:
 	@failed=; for target in $(SIGNOFF_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target; status=$$?; \
@@ -383,12 +399,12 @@ metal-revision-signoff:
 	signoff run $(METAL_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; \
 	test $$digest -eq 0 && test $$own -eq 0 && test $$status -eq 0
 
-metal-signoff:
-	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) METAL_BASE=build/flow REVISION=base RELEASE_DEF=eco/final_def_metal.txt \
+metal-signoff: $(RELEASE_SDC)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_BUILD) METAL_BASE=build/flow REVISION=base RELEASE_DEF=eco/final_def_metal.txt LAYOUT_SDC=$(RELEASE_SDC) \
 	  RELEASE_RTL="$(BASE_RTL)" METAL_CONFIG=signoff/ppe_tile_metal.toml metal-revision-signoff
 
-hash-metal-signoff: hash-rtl
-	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash RELEASE_DEF=eco/final_def_hash_metal.txt \
+hash-metal-signoff: hash-rtl $(RELEASE_SDC)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(HASH_METAL_BUILD) METAL_BASE=$(HASH_BUILD) REVISION=hash RELEASE_DEF=eco/final_def_hash_metal.txt LAYOUT_SDC=$(RELEASE_SDC) \
 	  RELEASE_RTL="$(HASH_RTL)" METAL_CONFIG=signoff/ppe_tile_hash_metal.toml metal-revision-signoff
 
 # setup slack of each engine's X and F1 stages on a stage database
@@ -455,11 +471,11 @@ e2-hash-src: $(E2_HASH_BUILD)/src/applied
 E2_ENGINES = $$(sed -n 's/^ *parameter int ENGINES = \([0-9]\).*/\1/p' $(1)/src/rtl/ppe_tile.sv)
 E2_RTL = $$(export LC_ALL=C; echo $(1)/src/rtl/*.sv)
 # whole sign-off of each revision, as for the one-engine tile
-e2-signoff:
-	$(MAKE) --no-print-directory SLOT=eco/e2_1_0_slot.csv e2-revision-signoff
+e2-signoff: $(RELEASE_SDC)
+	$(MAKE) --no-print-directory SLOT=eco/e2_1_0_slot.csv RELEASE_DEF=eco/e2_1_1_def_base.txt LAYOUT_SDC=$(RELEASE_SDC) e2-revision-signoff
 
-e2-hash-signoff:
-	$(MAKE) --no-print-directory e2-hash-revision-signoff
+e2-hash-signoff: $(RELEASE_SDC)
+	$(MAKE) --no-print-directory RELEASE_DEF=eco/e2_1_1_def_hash.txt LAYOUT_SDC=$(RELEASE_SDC) e2-hash-revision-signoff
 
 e2-hash-%: e2-hash-src
 	$(MAKE) --no-print-directory FLOW_BUILD=$(E2_HASH_BUILD) FLOW_DIR=$(E2_HASH_BUILD)/src/flow \

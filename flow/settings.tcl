@@ -3,6 +3,10 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set func_sdc $project/constraints/ppe_tile.func.sdc
+# a release's rebuild reads the constraints that its layout was made with
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set func_sdc [file normalize $::env(LAYOUT_SDC)]
+}
 
 # kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
