@@ -39,11 +39,15 @@ Clocks and resets
      - in
      - AXI4-Lite reset, active low, asynchronous to the tile
 
-Each reset is synchronized in its own domain by two flip-flops, so it takes
-effect two clock cycles of its domain after the pin falls and ends two cycles
-after the pin rises. A reset pulse must last at least four cycles of its domain.
-The two resets are independent. Either may be asserted alone, at any time, and
-the results of each are given in the section Resets.
+Each reset is synchronized in its own domain by two flip-flops. Counting the
+rising edges of the domain's clock from the first one that samples the pin low
+(edge 0), the reset takes effect at edge 2, the first edge at which it holds
+the logic, so a transfer can still be taken at edge 1. Counting in the same way
+from the first edge that samples the pin high, the logic leaves reset at edge
+2, and no port takes a transfer before it. A reset pulse must last at least
+four cycles of its domain. The two resets are independent. Either may be
+asserted alone, at any time, and the results of each are given in the section
+Resets.
 
 Header ports
 ------------
@@ -169,9 +173,10 @@ slot in bits 1:0 (slot 0 or 1, so bit 1 is 0). The key is made by the
 program, as described under the branch slot.
 
 Each engine holds up to four requests in a queue of its own, and the port
-sends at most one request a cycle. Requests of one engine leave in the order
-in which its threads issued them. In the two-engine tile the port serves the
-two queues in round-robin order, the engine after the one served last first,
+holds one more, the request that it offers, which may be either engine's. The
+port sends at most one request a cycle. Requests of one engine leave in the
+order in which its threads issued them. In the two-engine tile the port serves
+the two queues in round-robin order, the engine after the one served last first,
 so while both queues hold requests they leave alternately. The order between
 the two engines' requests is otherwise free.
 
@@ -360,8 +365,10 @@ after power-up until written.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``RUN``: the ingress accepts headers only while it is 1. Other bits
-       read 0
+     - bit 0 ``RUN``: while it is 0, ``hdr_in_tready`` is low for every beat,
+       except that one beat can still be taken at the ``clk`` edge after the
+       one that clears it. A header whose first beat is in takes its second
+       beat once ``RUN`` is set again. Other bits read 0
    * - 0x0004
      - ``STATUS``
      - RO
@@ -369,12 +376,13 @@ after power-up until written.
      - bits 1:0 ``ENGINES``, the number of engines (1 in the one-engine
        tile, 2 in the two-engine tile); bits 14:8 headers in the tile
        (accepted and not yet sent, 0 to 64); bit 16 ``QUIET``, the quiet
-       period is running
+       period is running. Other bits read 0
    * - 0x0008
      - ``FEATURES``
      - RO
      - 0
-     - bit 0 ``HASH``: 1 in the flow-hash revision, 0 in the base revision
+     - bit 0 ``HASH``: 1 in the flow-hash revision, 0 in the base revision.
+       Other bits read 0
    * - 0x000C
      - ``REVISION``
      - RO
@@ -439,6 +447,10 @@ after power-up until written.
 Every other offset reads 0 and ignores writes. The counters are 32 bits and
 wrap. A write to a counter sets it to the written value.
 
+A packet reads ``DISPATCH`` when its thread starts it, and each bundle reads
+``CONST`` and ``HASH_SEED`` as it executes, so a write while headers run can
+reach a header's start and its constants at different times.
+
 Read timing of the counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -458,6 +470,10 @@ later, at the second edge after the response. A read whose address is
 accepted at edge n as above therefore counts every beat and request taken up
 to and including ``lite_clk`` edge n+1, and every response valid up to the
 ``clk`` edge before ``lite_clk`` edge n+1.
+
+The header count in ``STATUS`` includes a header from the ``clk`` edge at which
+its second beat is taken at the ingress, and leaves it out from the edge after
+the one at which its second beat is taken at the egress.
 
 Code window
 ~~~~~~~~~~~
@@ -743,21 +759,26 @@ A core reset (``rst_n``) alone:
 * empties the engines, the ingress, the egress and the lookup queues, and
   forgets every outstanding lookup;
 * holds ``hdr_in_tready``, ``hdr_out_tvalid`` and ``lkup_req_valid`` low from the
-  cycle it takes effect until it ends;
+  ``clk`` edge at which it takes effect until it ends;
 * drops every lookup response that arrives while it is in effect, without
   counting it;
 * sets ``CTRL``, the counters and ``HASH_SEED`` to their reset values, and keeps
   ``DISPATCH``, ``CONST``, the staged code words and the instruction store;
-* holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An
+* holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low from
+  the second ``lite_clk`` edge at or after the ``clk`` edge at which it takes
+  effect, so an access can still be accepted at the first such edge. An
   access already accepted completes after the reset ends, on the registers as
   the reset left them;
 * starts the quiet period when it ends.
 
-The quiet period lasts ``QUIET_CYCLES`` core cycles (512) after a core reset
-ends. During it ``lkup_req_valid`` stays low and every response is dropped and
-counted, because the lookup engine is not reset with the tile and may still
-answer requests from before the reset. Headers are accepted and processed, and
-their lookups wait in the queues.
+The quiet period follows every core reset, because the lookup engine is not
+reset with the tile and may still answer requests from before the reset. It
+lasts ``QUIET_CYCLES`` core cycles (512). Counting ``clk`` edges from the first one
+that samples ``rst_n`` high, as in section Clocks and resets, a response valid
+at edges 2 to 513 is dropped and counted, and responses from edge 514 on are
+judged as usual. ``lkup_req_valid`` stays low up to edge 514, and a waiting
+request is offered from edge 515. Headers are accepted and processed, and their
+lookups wait in the queues.
 
 A header cut by a core reset between its beats is lost, and only that header.
 At the ingress, the second beat arrives when a first beat is expected, so it is
@@ -771,11 +792,14 @@ An AXI4-Lite reset (``lite_rst_n``) alone:
 
 * ends the current access without a response and holds every ready and valid
   output of the port low until it ends;
-* leaves every register and the engines untouched. An access already passed to
-  the core domain is completed there (a write is done) and its response is
-  discarded;
-* the port accepts a new access only after the core domain has finished such an
-  access, which can take a few cycles after the reset ends.
+* leaves every register and the engines untouched. Counting ``lite_clk``
+  edges as in section Clocks and resets, a write whose address and data were
+  both taken at edge 0 or earlier is done, unless a core reset is in effect at
+  the same time or the write is one that gets SLVERR under Error responses. A
+  write whose address or data is taken at edge 1, or of which only the address
+  or only the data was taken, is not done;
+* the port accepts a new access only after the core domain has finished any
+  access passed to it, which can take a few cycles after the reset ends.
 
 The port passes an access to the core domain as a request level that stays high
 until the core raises its answer, and the core drops its answer only when the
@@ -797,4 +821,5 @@ The flow-hash revision adds ``HASH`` (compare/ALU op 15 in slot 0) and makes
 taken most significant first, no reflection and no final inversion) of the
 128-bit message {slot 0 ``a``, slot 0 ``b``, slot 1 ``a``, slot 1 ``b``}, starting from
 ``HASH_SEED``, and writes it to r[slot 0 ``dst``]. It sets no flag. Slot 1 does
-nothing in a bundle whose slot 0 is ``HASH``. ``FEATURES.HASH`` reads 1.
+nothing when slot 0 is ``HASH`` or when its own op is 15. ``FEATURES.HASH``
+reads 1.
