@@ -16,8 +16,13 @@ def crossings(path):
         raise SystemExit(f"lite crossings: cannot read {path}: {error}")
     worst = {}
     for block in text.split("Startpoint:")[1:]:
-        start = re.search(r"clocked by (\w+)\)", block.split("Endpoint:")[0])
-        end = re.search(r"Endpoint:.*?clocked by (\w+)\)", block, re.S)
+        # register to register only; a port path's slack is the chip's budget
+        start_text, _, rest = block.partition("Endpoint:")
+        end_text = rest.split("Path Group:")[0]
+        if "input port" in start_text or "output port" in end_text:
+            continue
+        start = re.search(r"clocked by (\w+)\)", start_text)
+        end = re.search(r"clocked by (\w+)\)", end_text)
         kind = re.search(r"Path Type: (min|max)", block)
         slack = re.search(r"(-?[\d.]+)\s+slack", block)
         if not (start and end and kind and slack):
