@@ -404,6 +404,15 @@ Clocks
      - 2.352 ns (425 MHz)
      - 70 ps
      - 10 ps
+   * - between the two, both ways
+     -
+     - 70 ps
+     - 10 ps
+
+The crossings take the larger setup uncertainty by two inter-clock lines of
+the functional constraints. A timer otherwise gives a path from ``lite_clk``
+to ``clk`` the 35 ps of its capturing clock, so the chip's constraints must
+set the same inter-clock value.
 
 ``lite_clk`` must be ``clk`` divided by two on the chip, with its rising edges
 on every other rising edge of ``clk`` at the block's pins. The block times the
@@ -416,33 +425,39 @@ other way, and an earlier one from the other two.
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - ``clk`` to ``lite_clk``, hold / setup (ps)
-     - ``lite_clk`` to ``clk``, hold / setup (ps)
+   * - revision
+     - ``clk`` to ``lite_clk``, worst hold / setup (ps)
+     - ``lite_clk`` to ``clk``, worst hold / setup (ps)
      - ``lite_clk`` may lag by (ps)
      - ``lite_clk`` may lead by (ps)
-   * - SS
-     - +25.3 / +410.5
-     - +158.2 / +139.2
-     - 25.3
-     - 158.2
-   * - TT
-     - +22.7 / +595.2
-     - +93.7 / +451.5
-     - 22.7
-     - 93.7
-   * - FF
-     - +23.9 / +693.6
-     - +54.9 / +623.9
-     - 23.9
-     - 54.9
+   * - base, release 1.3
+     - +25.9 (FF) / +514.7 (SS)
+     - +46.9 (FF) / +133.1 (SS)
+     - 25.9 (FF)
+     - 46.9 (FF)
+   * - flow-hash, release 1.3
+     - +30.3 (FF) / +533.2 (SS)
+     - +43.3 (FF) / +131.1 (SS)
+     - 30.3 (FF)
+     - 43.3 (FF)
+   * - base, metal revision 1
+     - +25.1 (FF) / +340.3 (SS)
+     - +47.5 (FF) / +130.4 (SS)
+     - 25.1 (FF)
+     - 47.5 (FF)
+   * - flow-hash, metal revision 1
+     - +29.2 (FF) / +512.6 (SS)
+     - +44.7 (FF) / +126.0 (SS)
+     - 29.2 (FF)
+     - 44.7 (FF)
 
 The slacks are register to register, after the uncertainty above, from the
-worst paths of the base revision's release 1.2 views (``views/checks_ss.rpt``
-and its twins). The flow-hash revision's views allow at least 24.6 ps of lag and
-50.1 ps of lead, both at FF. The chip must therefore bring ``lite_clk`` to its
-pin no more than 22.7 ps after ``clk`` (base, TT) and no more than 50.1 ps
-before it (flow-hash, FF), at every corner, so that either revision fits.
+worst paths of each revision's views (``views/checks_ss.rpt`` and its twins,
+read by ``scripts/lite_crossings.py``), built with the functional constraints
+from the databases that the sign-off runs of commit 8812cdd judged. Every
+limit falls at FF. The chip must therefore bring ``lite_clk`` to its pin no
+more than 25.1 ps after ``clk`` and no more than 43.3 ps before it, at every
+corner, so that every one-engine revision fits.
 
 The chip's clock tree is balanced against the block's insertion delay. The
 port budgets count from the mean arrival of each clock at the block's
@@ -793,13 +808,15 @@ Sign-off status
 
 Both revisions of release 1.3 and both metal revisions of release 1.3-M1
 have passed the whole sign-off (Release 1.3 sign-off and Metal revision 1
-sign-off records). Release 1.3 was built from a clean checkout. The base
+sign-off records), and passed it again on the same layouts with the
+crossings between ``clk`` and ``lite_clk`` timed as in section Clocks
+(Crossing uncertainty record). Release 1.3 was built from a clean checkout. The base
 revision passed 27 checks and the flow-hash revision 28, its ``frozen`` check
 holding outline, pins and pin order to the base revision. Each metal revision
 passed 28, its ``frozen`` check finding no change of base layers, pins, pin
 order or outline against its release 1.3 database, which matched the
 committed digest. The project's own checks run ahead of the sign-off command.
-In every run eight of the nine passed and the clock check failed, so every
+In every run all but the clock check passed, so every
 ``make`` sign-off target ends with an error status even though the sign-off
 command passes.
 
@@ -925,7 +942,9 @@ The figures below are from the release E2-1.1 run (one ``make signoff`` in
 a clean checkout; Release E2-1.1 sign-off record), read as for the
 one-engine tile. Release E2-1.0's are in the Release E2-1.0 sign-off record;
 E2-1.1 keeps its outline, pins and pin order, so it takes the same slot of
-the array.
+the array. The setup figures are those of the same layouts signed off again
+with the crossings between ``clk`` and ``lite_clk`` timed as in section
+Clocks (Crossing uncertainty record); every other figure is unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -973,7 +992,7 @@ the array.
    * - setup slack at SS, every mode
      - no negative slack
      - +53.3 ps
-     - +61.9 ps
+     - +26.9 ps, a crossing from ``lite_clk`` (Crossing uncertainty record)
    * - hold slack at FF, every mode
      - at least 15 ps (the plan's floor)
      - +15.4 ps
@@ -995,14 +1014,18 @@ ps after ``clk`` at SS (15.9 ps in E2-1.0), because the spare flops added to
 come in steps of about 35 ps; in the flow-hash revision it arrives 6.3 ps
 after.
 
-The tile's own crossing slacks between ``clk`` and ``lite_clk`` set how far
-the chip may let ``lite_clk`` lag (up to 31.8 ps) or lead
-(up to 52.3 ps) ``clk`` at the tile's pins. The budgets of section Port
-budgets apply unchanged. The macros have typical views only, so power, drop
-and every model figure that rests on a macro are estimates. The lag and lead
-limits are the worst of both revisions' views at every corner, from
-``scripts/lite_crossings.py`` (base, FF, in the release E2-1.1 views; 34.7
-and 50.3 ps at E2-1.0). Both revisions pass the whole sign-off; the register
+The tile's own crossing slacks between ``clk`` and ``lite_clk``, timed as in
+section Clocks, set how far the chip may let ``lite_clk`` lag (up to 6.6 ps)
+or lead (up to 52.3 ps) ``clk`` at the tile's pins. The lag limit is the
+flow-hash revision's ``lite_clk`` to ``clk`` setup at SS, from
+``u_axil_slave.req`` into ``u_csr.select_control``, and the lead limit the
+base revision's ``lite_clk`` to ``clk`` hold at FF. The base revision alone
+would allow 31.8 ps of lag (``clk`` to ``lite_clk`` hold at FF). The limits are
+the worst of both revisions' views at every corner, read by
+``scripts/lite_crossings.py`` from the views that the sign-off runs of commit
+8812cdd judged. The budgets of section Port budgets apply unchanged. The
+macros have typical views only, so power, drop and every model figure that
+rests on a macro are estimates. Both revisions pass the whole sign-off; the register
 skew and insertion targets stay open, as in the one-engine tile, and so does
 the flow-hash revision's FF hold at two memory inputs, 2.2 ps under the
 plan's floor in the sign-off's view.
