@@ -339,3 +339,14 @@ over the core less the macros.
      - 0 judged
      - 43.7%, 44.5%
      - `Release E2-1.1 sign-off <release_e2_1_1.rst>`_
+   * - crossing uncertainty
+     - the six current revisions rebuilt from commit 8812cdd to their
+       release digests and signed off with 70 ps on the crossings between
+       ``clk`` and ``lite_clk``
+     - +83.0, +52.0 (1.3); +53.3, +26.9 (E2-1.1)
+     - 0
+     - +15.1, +19.8 (1.3); +15.4, +12.8 (E2-1.1) (FF, sign-off)
+     - as released
+     - 0 judged
+     - as released
+     - `Crossing uncertainty between clk and lite_clk <crossing_uncertainty.rst>`_
